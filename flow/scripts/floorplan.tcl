@@ -43,6 +43,28 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # memory row
+# A memory's signal pins stand in one column of 24 nm on its pin edge. Where an
+# M5 track crossed that column, detailed routing stopped on the pins with
+# DRT-0255, and where none did, the pins routed. So each memory moves toward
+# its channel by up to one M5 pitch, until the column lies midway between two
+# tracks. The M4 supply pins cross the memory, so the grid's vias still land.
+set m5_grid [[block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+proc clear_of_m5_tracks {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set column [$iterm getBBox]
+      break
+    }
+  }
+  set phase [expr {([$column xMin] - $::m5_origin) % $::m5_pitch}]
+  set clear [expr {($::m5_pitch - ([$column xMax] - [$column xMin])) / 2}]
+  if {[$inst getOrient] in {R0 MX}} {
+    return [expr {-(($phase - $clear) % $::m5_pitch)}]
+  }
+  return [expr {($clear - $phase) % $::m5_pitch}]
+}
+
 # All ten stand flush with the north edge in data-flow order. Their pins are on
 # the west edge of the master, so pairs stand back to back (R0 then MY) and
 # every pin edge faces a channel.
@@ -70,11 +92,17 @@ foreach name $memory_order {
   set height [microns [$master getHeight]]
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu [expr {$top - $height}]]
+  set shift [clear_of_m5_tracks $inst]
+  $inst setLocation [expr {[dbu $x] + $shift}] [dbu [expr {$top - $height}]]
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %-28s %-20s %s at %.3f %.3f" [$inst getName] [$master getName] $orient $x [expr {$top - $height}]]
+  puts [format "floorplan: %-28s %-20s %s at %.3f %.3f, %d nm off the tracks" \
+    [$inst getName] [$master getName] $orient $x [expr {$top - $height}] $shift]
   set x [expr {$x + $width}]
   if {$index % 2} {
-    set x [expr {$x + $pair_channel}]
+    set next [lindex $memory_order [expr {$index + 1}]]
+    set regfiles [expr {[string match fakeregfile* [$master getName]] +
+      ($next ne "" && [string match fakeregfile* [dict get $memory_master_of $next]])}]
+    set x [expr {$x + ($regfiles == 2 ? $regfile_channel : $pair_channel)}]
   }
   incr index
 }

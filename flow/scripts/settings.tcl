@@ -18,7 +18,12 @@ proc memory_pattern {name} {
   return "(^|\[./\])u_$name\[./\]u_macro\$"
 }
 set edge_channel 5.0
+# A regfile puts 210 pins at 0.144 um on its pin edge, against 75 and 139 on
+# the RAMs, so the two channels where regfiles face each other (mat0 to mat1,
+# vec0 to vec1) are twice as wide. At 6 um they held 1,400 of the router's
+# markers at its fifth pass.
 set pair_channel 6.0
+set regfile_channel 12.0
 set keep_out [expr {4 * $row_height}]
 set tap_distance 25
 
