@@ -58,17 +58,20 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # memory clock pins
-# They leave the gated nets now and are hung on the finished leaf trees, each
-# on its own buffer. Built together with the flops, the memories got a tree of
-# their own and were clocked far too early.
-set memory_pins {}
+# They leave the gated nets now and get a gate copy and buffers of their own
+# once the leaf trees are built. Built together with the flops, the memories
+# got a tree of their own and were clocked far too early.
+set memory_clocks {}
 foreach inst [memory_instances] {
+  set pins {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+      set gated_net [$iterm getNet]
+      lappend pins $iterm
       $iterm disconnect
     }
   }
+  lappend memory_clocks [list $inst [[$gated_net getFirstOutput] getInst] $gated_net $pins]
 }
 
 # trunk
@@ -100,12 +103,14 @@ puts [format "cts: trunk %.1f um from (%.1f, %.1f) in %d buffers" $trunk_length 
 
 # H-tree
 # Four levels split in x, y, x and y, which leaves sixteen taps at the centres
-# of a 4 x 4 grid over the core.
+# of a 4 x 4 grid over the core. The third level has no buffers: its 32 um
+# branches and the 16 um ones below them are driven from the second level,
+# which takes one buffer delay (about 20 ps at SS) off every sink.
 set nodes [list [list $net $centre_x $centre_y]]
-set levels {{x 0.25} {y 0.25} {x 0.125} {y 0.125}}
+set levels {{x 0.25 1} {y 0.25 1} {x 0.125 0} {y 0.125 1}}
 set level 0
 foreach step $levels {
-  lassign $step axis share
+  lassign $step axis share buffered
   incr level
   set next {}
   set index 0
@@ -119,10 +124,13 @@ foreach step $levels {
         set child_x $x
         set child_y [expr {$y + $side * $share * $core_height}]
       }
-      set name [expr {$level == [llength $levels] ? "clock_tap_$index" : "clock_h${level}_$index"}]
-      set output [add_buffer $name $tree_cell $child_x $child_y $input]
-      if {$level < [llength $levels]} {
-        lappend trunk_nets $output
+      set output $input
+      if {$buffered} {
+        set name [expr {$level == [llength $levels] ? "clock_tap_$index" : "clock_h${level}_$index"}]
+        set output [add_buffer $name $tree_cell $child_x $child_y $input]
+        if {$level < [llength $levels]} {
+          lappend trunk_nets $output
+        }
       }
       lappend next [list $output $child_x $child_y]
       incr index
@@ -152,25 +160,75 @@ proc iterm_location {iterm} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# registers of a tap in groups
+# The tree builder gives up to about 100 registers two levels of buffers and
+# more of them three, which clocked them 30 to 40 ps later. The registers of
+# each tap and gate are cut into strips of at most branch_limit, across the
+# longer side of their box.
+set branch_limit 96
+proc split_loads {loads} {
+  set count [llength $loads]
+  set parts [expr {($count + $::branch_limit - 1) / $::branch_limit}]
+  if {$parts < 2} {
+    return [list $loads]
+  }
+  set placed {}
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] x y
+    lappend placed [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width > $height ? 1 : 2}]
+  set size [expr {($count + $parts - 1) / $parts}]
+  set groups {}
+  set group {}
+  foreach entry [lsort -real -index $axis $placed] {
+    lappend group [lindex $entry 0]
+    if {[llength $group] == $size} {
+      lappend groups $group
+      set group {}
+    }
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
 # free flops to their taps
 # They hang on a buffer of their own at each tap, which stands in for the
 # delay of the unit gates on the gated branches.
 set clock_nets {}
-set free_nets {}
+set free_groups {}
 foreach iterm $free_sinks {
-  set tap [nearest_tap {*}[iterm_location $iterm]]
-  if {![dict exists $free_nets $tap]} {
-    lassign [lindex $taps $tap] tap_net x y
-    set net [add_buffer clock_free_$tap BUFx4_ASAP7_75t_SL $x $y $tap_net]
-    dict set free_nets $tap $net
+  dict lappend free_groups [nearest_tap {*}[iterm_location $iterm]] $iterm
+}
+dict for {tap loads} $free_groups {
+  lassign [lindex $taps $tap] tap_net x y
+  set part 0
+  foreach group [split_loads $loads] {
+    set name [expr {$part ? "clock_free_${tap}_$part" : "clock_free_$tap"}]
+    set net [add_buffer $name BUFx4_ASAP7_75t_SL $x $y $tap_net]
+    foreach iterm $group {
+      $iterm connect $net
+    }
     lappend clock_nets $net
+    incr part
   }
-  $iterm connect [dict get $free_nets $tap]
 }
 
-# unit gates, one copy for each tap
-# A gate whose registers fall under several taps is cloned once for each,
-# with the same enables, so that every leaf tree starts below its own tap.
+# unit gates, one copy for each tap and group
+# A gate whose registers fall under several taps, or into several groups, is
+# cloned once for each, with the same enables, so that every leaf tree starts
+# below its own tap. Each copy stands halfway from its tap to the centre of
+# its registers. At the centre, the tap nets of up to 20 gates carried 72 ps
+# of slew.
+set gate_share 0.5
 set gate_count 0
 set gate_cell ICGx4_ASAP7_75t_SL
 foreach gate $unit_gates {
@@ -181,19 +239,34 @@ foreach gate $unit_gates {
       dict lappend groups [nearest_tap {*}[iterm_location $iterm]] $iterm
     }
   }
-  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-    [dict map {tap loads} $groups {llength $loads}]] 0]
+  set parts {}
   dict for {tap loads} $groups {
-    if {$tap == $largest} {
+    set part 0
+    foreach group [split_loads $loads] {
+      lappend parts [list [expr {$part ? "_tap${tap}_$part" : "_tap$tap"}] $tap $group]
+      incr part
+    }
+  }
+  set largest ""
+  set most 0
+  foreach entry $parts {
+    if {[llength [lindex $entry 2]] > $most} {
+      set most [llength [lindex $entry 2]]
+      set largest [lindex $entry 0]
+    }
+  }
+  foreach entry $parts {
+    lassign $entry suffix tap loads
+    if {$suffix eq $largest} {
       set copy $gate
       $copy swapMaster [master $gate_cell]
       set net $gated_net
     } else {
-      set copy [odb::dbInst_create [block] [master $gate_cell] "[$gate getName]_tap$tap"]
+      set copy [odb::dbInst_create [block] [master $gate_cell] "[$gate getName]$suffix"]
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create [block] "[$gated_net getName]_tap$tap"]
+      set net [odb::dbNet_create [block] "[$gated_net getName]$suffix"]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
       foreach iterm $loads {
@@ -208,8 +281,9 @@ foreach gate $unit_gates {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
+    lassign [lindex $taps $tap] tap_net tap_x tap_y
+    set x [expr {$tap_x + $gate_share * ($sum_x / [llength $loads] - $tap_x)}]
+    set y [expr {$tap_y + $gate_share * ($sum_y / [llength $loads] - $tap_y)}]
     lassign [clear_of_memories $x $y] x y
     $copy setLocation [dbu $x] [dbu $y]
     $copy setPlacementStatus PLACED
@@ -253,98 +327,170 @@ clock_tree_synthesis -clk_nets [join $clock_names] \
   -sink_clustering_enable \
   -apply_ndr none -repair_clock_nets
 
-# memory clock pins on their leaf trees
-# Each pin gets a buffer fed from one level above the leaf net nearest to it
-# in the tree of its gate copy. Fed from the leaf net itself, with 35 to
-# 55 um of wire to the pin, the memories came 60 ps after the flops.
-proc leaf_nets {root} {
+# arrivals on the built tree
+set ::clock_tree_built 1
+read_sdc $constraints/eufaula_doa.sdc
+set_propagated_clock [all_clocks]
+
+proc register_pins {net} {
   set found {}
-  set nets [list $root]
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set drives_sink 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[string match clock_memory_* [$inst getName]]} {
-        continue
-      }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend nets $next
-        }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found $iterm
       } else {
-        set drives_sink 1
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
       }
-    }
-    if {$drives_sink} {
-      lappend found $net
     }
   }
   return $found
 }
-set index 0
-foreach entry $memory_pins {
-  lassign $entry iterm gated_name
-  set memory [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set box [$memory getBBox]
-  set y [microns [$pin_box yMin]]
-  set x [microns [$pin_box xMin]]
-  set tap [nearest_tap $x [expr {[microns [$box yMin]] - $keep_out}]]
-  set root [[block] findNet "${gated_name}_tap$tap"]
-  if {$root eq "NULL"} {
-    set root [[block] findNet $gated_name]
+
+proc late_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
   }
-  set best ""
-  set best_distance 1e30
-  foreach net [leaf_nets $root] {
-    foreach iterm_driver [$net getITerms] {
-      if {[$iterm_driver isOutputSignal]} {
-        lassign [iterm_location $iterm_driver] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set best [[[$driver getInst] findITerm A] getNet]
-    }
-  }
-  if {abs($x - [microns [$box xMin]]) < abs($x - [microns [$box xMax]])} {
-    set x [expr {[microns [$box xMin]] - $keep_out - 1.0}]
-  } else {
-    set x [expr {[microns [$box xMax]] + $keep_out}]
-  }
-  set y [expr {min($y, [microns [$core yMax]] - $row_height)}]
-  set name clock_memory_$index
-  set inst [odb::dbInst_create [block] [master BUFx8_ASAP7_75t_SL] $name]
-  $inst setLocation [dbu $x] [dbu $y]
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# A buffer between a driver and all of its loads, which delays the branch
+# below it by one stage.
+set delay_count 0
+proc add_delay {output} {
+  set net [$output getNet]
+  set box [[$output getInst] getBBox]
+  set name clock_delay_$::delay_count
+  incr ::delay_count
+  set inst [odb::dbInst_create [block] [master BUFx4_ASAP7_75t_SL] $name]
+  $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $best
-  set net [odb::dbNet_create [block] $name]
+  set delayed [odb::dbNet_create [block] $name]
+  $delayed setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+}
+
+# branch levelling
+# The tree builder balances each gate copy's tree on its own, so a copy with
+# one register or two levels of buffers ends 40 to 80 ps ahead of those with
+# three. Every branch more than half a buffer delay ahead of the mean arrival
+# at the registers gets a buffer behind its gate, until none is.
+set level_margin 10
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set branches {}
+  set sum 0.0
+  set count 0
+  foreach net $clock_nets {
+    set pins [register_pins $net]
+    if {![llength $pins]} {
+      continue
+    }
+    set mean [mean_arrival $pins]
+    lappend branches [list $net $mean]
+    set sum [expr {$sum + $mean * [llength $pins]}]
+    incr count [llength $pins]
+  }
+  set target [expr {$sum / $count}]
+  set delayed 0
+  foreach branch $branches {
+    lassign $branch net mean
+    if {$mean < $target - $level_margin} {
+      add_delay [$net getFirstOutput]
+      incr delayed
+    }
+  }
+  puts [format "cts: round %d, mean arrival %.1f ps, %d of %d branches delayed" $round $target $delayed [llength $branches]]
+  if {!$delayed} {
+    break
+  }
+}
+
+# memory clock pins on gate copies of their own
+# Each memory gets a copy of its unit gate halfway from the nearest tap to the
+# memory's south end, and each clock pin a buffer beside it. Copies are then
+# delayed like the branches above until they meet the mean arrival.
+set memory_gates {}
+set index 0
+foreach entry $memory_clocks {
+  set number [llength $memory_gates]
+  lassign $entry memory gate gated_net pins
+  set box [$memory getBBox]
+  lassign [clear_of_memories [microns [[[lindex $pins 0] getBBox] xMin]] [microns [$box yMin]]] x y
+  set tap [nearest_tap $x $y]
+  lassign [lindex $taps $tap] tap_net tap_x tap_y
+  lassign [clear_of_memories [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}]] x y
+  set copy [odb::dbInst_create [block] [master $gate_cell] "[$gate getName]_memory$number"]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  $copy setLocation [dbu $x] [dbu $y]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm CLK] connect $tap_net
+  set net [odb::dbNet_create [block] "[$gated_net getName]_memory$number"]
   $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "cts: %s/%s on %s from %s, %.1f um away" [$memory getName] [[$iterm getMTerm] getName] $name [$best getName] $best_distance]
-  incr index
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $pins {
+    set pin_box [$iterm getBBox]
+    set x [microns [$pin_box xMin]]
+    if {abs($x - [microns [$box xMin]]) < abs($x - [microns [$box xMax]])} {
+      set x [expr {[microns [$box xMin]] - $keep_out - 1.0}]
+    } else {
+      set x [expr {[microns [$box xMax]] + $keep_out}]
+    }
+    set y [expr {min([microns [$pin_box yMin]], [microns [$core yMax]] - $row_height)}]
+    set output [add_buffer clock_memory_$index BUFx8_ASAP7_75t_SL $x $y $net]
+    $iterm connect $output
+    incr index
+  }
+  lappend memory_gates $copy
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set delayed 0
+  foreach copy $memory_gates {
+    set output [$copy findITerm GCLK]
+    if {[mean_arrival [register_pins [$output getNet]]] < $target - $level_margin} {
+      add_delay $output
+      incr delayed
+    }
+  }
+  if {!$delayed} {
+    break
+  }
+}
+foreach copy $memory_gates {
+  set net [[$copy findITerm GCLK] getNet]
+  puts [format "cts: %s at %.1f ps against the mean %.1f ps" [$copy getName] [mean_arrival [register_pins $net]] $target]
 }
 
 detailed_placement
 check_placement -verbose
 
 # tree figures before repair
-set ::clock_tree_built 1
-read_sdc $constraints/eufaula_doa.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
