@@ -48,19 +48,30 @@ about 65 um. Shorter steps of 45 um cost a buffer delay each and put the taps at
 
 The H-tree splits four times, in x by a quarter of the core width, in y by a quarter of its height, and again by
 an eighth of each. The 16 taps then stand at the centres of a 4 x 4 grid over the core, and every path from
-the centre has the same length. A buffer that would fall on a memory or its keep-out is moved south of the
-memory row. This shortens a few branches in the north-west, which costs about 1 ps of tap spread.
+the centre has the same length. The third level has no buffers, so each second-level buffer drives four taps
+over 32 um and 16 um branches. This takes one buffer delay off every sink. A buffer that would fall on a memory
+or its keep-out is moved south of the memory row, which shortens a few branches in the north-west by a few
+ps of tap spread.
 
-Every register and clock gate is assigned to its nearest tap. The ten unit clock gates each have registers
-under several taps, so each gate is copied once for every tap that it serves, with the enables of the original.
-This gives 70 gates, each of them an ICGx4 (SLVT) near the centre of its registers. The registers on the free
-clock hang on a BUFx4 at their tap, which stands in for the delay of a gate. The tree builder is given the gated
-nets and the free-clock nets only, so that it does not buffer the trunk again.
+Every register and clock gate is assigned to its nearest tap. The registers of one gate under one tap are cut
+into strips of at most 96 across the longer side of their box, and the gate is copied once for every strip,
+with the enables of the original. The tree builder gives up to about 100 registers two levels of buffers and
+more of them three, which clocked the larger groups 30 to 40 ps later. This gives 166 gates, each of them an
+ICGx4 (SLVT) halfway between its tap and the centre of its registers. Placed at the centre, the gates loaded
+the tap nets with enough wire to reach 72 ps of slew. The registers on the free clock hang on a BUFx4 at their
+tap for each strip, which stands in for the delay of a gate. The tree builder is given the gated nets and the
+free-clock nets only, so that it does not buffer the trunk again.
+
+The tree builder balances each net on its own, so a gate copy with a few registers still ends ahead of the
+others. After the tree is built, every branch whose mean arrival at SS lies more than 10 ps before the mean
+over all registers gets a BUFx4 behind its gate, and this is repeated until no branch does (three rounds on
+the current placement).
 
 The memory clock pins (rclk and wclk on each register file, clk on each RAM) are taken off the gated nets before
-the tree is built. Afterwards each gets a BUFx8 of its own, fed from one level above the leaf net nearest to the
-pin. The leaf net itself put the memories 60 ps after the flops. They are kept off the tree builder because
-it builds a separate tree for macros and clocks them well before the registers.
+the tree is built. Afterwards each memory gets a copy of its unit gate halfway from the nearest tap to the
+memory's south end, and each clock pin a BUFx8 of its own in the channel beside it. A copy that arrives more
+than 10 ps before the registers' mean would get delay buffers like the branches above. The memories are kept off
+the tree builder because it builds a separate tree for macros and clocks them well before the registers.
 
 The trunk and H-tree nets carry the rule ``clock_trunk``, at twice the width and spacing of M6 and M7 (0.064 um
 each). Every clock net above the leaves is routed on M6 and M7.
