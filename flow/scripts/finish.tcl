@@ -1,10 +1,12 @@
 source [file dirname [info script]]/common.tcl
 read_db $stage_dir/5_2_route.odb
 
-# row fill, decaps first
+# row fill
+# Fillers only, since the kit's decaps carry M1 inside the cell, and placed
+# after detailed routing they can land beside a wire's M1 end.
 set fill_masters {}
 foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_masters ${cell}_ASAP7_75t_$vt
   }
 }
