@@ -19,6 +19,25 @@ global_route -congestion_iterations 30 -congestion_report_file $stage_dir/report
 
 estimate_parasitics -global_routing
 report_corner_slack
+
+# repair on routed estimates
+# Placement parasitics missed long nets driven by x1 gates, which read 100 ps
+# worse here. Each repair is routed again incrementally before the next.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_passes 5 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+report_corner_slack
 report_clock_skew
 report_design_area
 

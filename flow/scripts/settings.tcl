@@ -17,7 +17,9 @@ proc memory_pattern {name} {
   }
   return "(^|\[./\])u_$name\[./\]u_macro\$"
 }
-set edge_channel 5.0
+# 5.0 um and a little over the M5 pitch (48 nm), since the floorplan moves a
+# memory by up to one pitch toward its channel
+set edge_channel 5.05
 # A regfile puts 210 pins at 0.144 um on its pin edge, against 75 and 139 on
 # the RAMs, so the two channels where regfiles face each other (mat0 to mat1,
 # vec0 to vec1) are twice as wide. At 6 um they held 1,400 of the router's
@@ -36,8 +38,8 @@ set regions {
   covariance    {0.046 0.000 0.108 1.000}
   lag_gather    {0.108 0.000 0.655 0.264}
   lanes         {0.108 0.264 0.655 0.497}
-  jacobi        {0.108 0.497 0.439 1.000}
-  scan          {0.439 0.497 0.678 1.000}
+  jacobi        {0.108 0.497 0.420 1.000}
+  scan          {0.420 0.497 0.678 1.000}
   cordic        {0.678 0.497 0.909 1.000}
   result        {0.909 0.497 1.000 1.000}
   matrix_build  {0.655 0.000 0.824 0.497}
