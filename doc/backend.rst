@@ -106,17 +106,20 @@ Routing
 -------
 
 Signals are routed on M2 to M7, with M1 used for pins only. M8 and M9 carry the supply mesh alone. Global
-routing derates M2 to M7 by 25%. The technology LEF has no antenna rules, so no diodes are inserted and
-``check_antennas`` only confirms that none apply. Every row is filled with decaps and fillers of all three
-flavours after detailed routing.
+routing derates M2 to M7 by 25%. After the first global route, the stage repairs slew, capacitance, setup and
+hold on the router's estimate, and routes each repair again incrementally. The technology LEF has no antenna
+rules, so no diodes are inserted and ``check_antennas`` only confirms that none apply. Every row is filled with
+fillers of all three flavours after detailed routing. No decap is placed, because the kit's decaps carry M1
+inside the cell and could land beside a wire's M1 end.
 
 Each memory's signal pins stand in one column, 24 nm wide, on the edge that faces its channel. Where an M5 track
-crosses that column, detailed routing found no path to the pins and stopped (DRT-0255). This happened on steer1
-and vec0, while memories with no track through the column routed. Before detailed routing, each memory whose
-column a track crosses is therefore moved toward its channel until the column lies 12 nm clear of the tracks on
-both sides. In the current floorplan lagmap moves by −24 nm, mat0 by +32 nm, vec0 by +16 nm and steer1 by
-−32 nm. The supply pins are M4 stripes across the memory, so the grid's vias stay on them. The floorplan can
-place the memories so from the start.
+crossed that column, detailed routing found no path to the pins and stopped (DRT-0255). The floorplan therefore
+places every memory with its column midway between two M5 tracks. The supply pins are M4 stripes across the
+memory, so the grid's vias stay on them.
+
+Detailed routing has not converged yet. At its nineteenth pass 1,368 of 1,871 markers stood at the register-file
+pin columns, where the vias of neighbouring pins, 0.144 um apart, break the M5 end-of-line rules against each
+other (runs/route-channels).
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the

@@ -126,3 +126,48 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 2,924
      - 14,620
      - route-first
+   * - place-channels
+     - detailed placement
+     - +20
+     - 0
+     - +17
+     - –
+     - –
+     - 13,876
+     - route-channels
+   * - cts-channels
+     - post-tree repair
+     - +3
+     - 0
+     - +30
+     - –
+     - –
+     - 14,610
+     - route-channels
+   * - grt-channels
+     - global route
+     - −103
+     - −3,542
+     - +27
+     - 0
+     - –
+     - 14,610
+     - route-channels
+   * - route-channels
+     - detailed route, stopped at pass 19
+     - –
+     - –
+     - –
+     - 0
+     - 1,871
+     - 14,610
+     - route-channels
+   * - route-padding
+     - detailed route, stopped at pass 19
+     - –
+     - –
+     - –
+     - 0
+     - 1,776
+     - –
+     - route-channels

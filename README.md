@@ -7,7 +7,7 @@ makes it real symmetric by the unitary forward-backward transform, diagonalizes 
 with a CORDIC angle unit, and scans 128 angle bins for up to four spectrum minima, which leave on a 64-bit
 AXI4-Stream output. It is one flat block on ASAP7 at 1.066 GHz, with ten SRAM macros.
 
-![Placed layout](runs/place-floorplan.png)
+![Placed layout](runs/place-channels.png)
 
 The design is not signed off, and no routed database or GDS exists yet. The figures below name the run that gave each; runs/index.rst has the table of
 runs and a record of each.
@@ -15,19 +15,20 @@ runs and a record of each.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period, func | 938 ps | 938 ps constrained | every run |
-| Setup WNS at SS, placed | ≥ −47 ps at placement, ≥ 0 at sign-off | +14.4 ps, TNS 0 (ideal clocks) | place-floorplan |
-| Hold at FF, placed | ≥ 0 after hold repair | −15.2 ps at 90 memory inputs, before repair | place-floorplan |
+| Setup WNS at SS, placed | ≥ −47 ps at placement, ≥ 0 at sign-off | +20.0 ps, TNS 0 (ideal clocks) | route-channels |
+| Hold at FF, placed | ≥ 0 after hold repair | −14.5 ps before repair | route-channels |
 | Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload` |
-| Cells | about 50,000 planned, at most 150,000 | 105,770 synthesized, 106,636 placed | place-floorplan |
-| Starting utilization | 54% | 53.9% | place-floorplan |
+| Cells | about 50,000 planned, at most 150,000 | 105,770 synthesized, 106,688 placed | route-channels |
+| Starting utilization | 54% | 53.9% | route-channels |
 | Region cells against free area | ≤ 60% each | 59% at most (lag gather) | place-floorplan |
-| SLVT share | ≤ 32% of cells | 24.7% | place-floorplan |
-| Die and core | 2:1 outline | 261.900 x 130.950 um, core 259.740 x 128.790 um | place-floorplan |
-| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 377.3 ps, 104.6 ps (taps within 1.1 ps), on the placement of 55c2fc4 | route-first |
-| Clock-pin slew | ≤ 60 ps at every corner | 98.5 ps at SS, 43 pins over, at the memory clock buffers | route-first |
-| Setup and hold after the tree | ≥ 0 | setup −0.0 ps at SS, hold +25.3 ps at SS and +8.3 ps at FF | route-first |
-| Global route | no overflow | no overflow, setup −82.2 ps at SS | route-first |
-| Detailed route | no violation | 2,924 violations when stopped at pass 10; no GDS yet | route-first |
+| SLVT share | ≤ 32% of cells | 24.6% placed | route-channels |
+| Die and core | 2:1 outline | 261.900 x 130.950 um, core 259.740 x 128.790 um | route-channels |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 333.4 ps, 23.9 ps (taps within 3.6 ps), tree stage with placement parasitics | route-channels |
+| Clock-pin slew | ≤ 60 ps at every corner | 61.4 ps at SS with 3 gate clock pins over, 51.4 ps at TT, 49.0 ps at FF | route-channels |
+| Port registers from the mean arrival | ≤ 47 ps | +8.8 ps at most | route-channels |
+| Setup and hold after the tree | ≥ 0 | setup −1.9 ps at SS (TNS −3.8 ps), hold +28.8 ps at SS and +7.1 ps at FF | route-channels |
+| Global route | no overflow | no overflow, setup −24.0 ps at SS after repair (−102.7 ps before), with the earlier tree | route-channels |
+| Detailed route | no violation | 1,871 violations when stopped at pass 19, 1,368 of them at the register-file pin columns; no GDS yet | route-channels |
 | Static IR drop per rail | ≤ 3% | not run | |
 | Slice registers from their sites after routing | ≤ 1 um | 0 um placed, not routed | place-floorplan |
 
@@ -48,7 +49,7 @@ The test command is `make ci`, which CI calls through `.ci/run`. It runs the mod
 command on the design description, the bench and its mutants, the flow through global placement with its
 failure checks, the early sign-off on the placed database, and the floorplan and scan check. `make signoff`
 rebuilds every stage and runs the whole sign-off with the project's own scripts. It has not yet run to the end,
-because detailed routing has not converged (runs/route-first), so no whole sign-off run exists.
+because detailed routing has not converged (runs/route-channels), so no whole sign-off run exists.
 
 ## Tools
 
