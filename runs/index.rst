@@ -171,3 +171,21 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 1,776
      - –
      - route-channels
+   * - cts-new-tree
+     - post-tree repair
+     - −2
+     - −4
+     - +29
+     - –
+     - –
+     - 14,630
+     - route-channels
+   * - grt-new-tree
+     - global route with repair
+     - +0
+     - 0
+     - +30
+     - 0
+     - –
+     - 14,648
+     - route-channels

@@ -176,12 +176,15 @@ on its tree stage, with placement parasitics:
 
 The three pins over 60 ps at SS are gate clock inputs on tap 6, whose net drives 18 gate copies. Post-tree
 repair on the new tree gave setup −1.9 ps at SS (TNS −3.8 ps), hold +28.8 ps at SS and +7.1 ps at FF, with
-1,832 hold buffers and 19,044 um² of design area.
+1,832 hold buffers and 19,044 um² of design area. Global routing of that database, with the new repair,
+had no overflow and ended at setup +0.2 ps at SS (TNS 0), hold +29.5 ps at SS and +9.6 ps at FF, for
+908,656 um of wire and 19,062 um² of design area. The worst remaining setup check is a clock gate enable: a
+jacobi register clocked at 299.6 ps launches into a CORDIC gate copy clocked at 184.6 ps.
 
 Not checked
 -----------
 
 Detailed routing did not finish, so fill, the final database, extraction, GDS and sign-off were not reached,
-and no routed timing, DRC, antenna, LVS or IR figure exists. The new clock tree has not been routed, and the
-clock figures above rest on placement parasitics and on the memories' typical-only timing view, so they are
+and no routed timing, DRC, antenna, LVS or IR figure exists. The new clock tree has been globally routed but
+not detailed routed, and the clock figures above rest on placement parasitics and on the memories' typical-only timing view, so they are
 estimates. The padding run is not committed, since it did not move the markers.

@@ -27,7 +27,7 @@ runs and a record of each.
 | Clock-pin slew | ≤ 60 ps at every corner | 61.4 ps at SS with 3 gate clock pins over, 51.4 ps at TT, 49.0 ps at FF | route-channels |
 | Port registers from the mean arrival | ≤ 47 ps | +8.8 ps at most | route-channels |
 | Setup and hold after the tree | ≥ 0 | setup −1.9 ps at SS (TNS −3.8 ps), hold +28.8 ps at SS and +7.1 ps at FF | route-channels |
-| Global route | no overflow | no overflow, setup −24.0 ps at SS after repair (−102.7 ps before), with the earlier tree | route-channels |
+| Global route | no overflow | no overflow, setup +0.2 ps at SS, hold +29.5 ps at SS and +9.6 ps at FF | route-channels |
 | Detailed route | no violation | 1,871 violations when stopped at pass 19, 1,368 of them at the register-file pin columns; no GDS yet | route-channels |
 | Static IR drop per rail | ≤ 3% | not run | |
 | Slice registers from their sites after routing | ≤ 1 um | 0 um placed, not routed | place-floorplan |
