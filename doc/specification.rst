@@ -1016,7 +1016,7 @@ must stay at or below 60% of its free area, because the clock tree, timing repai
    * - Ingest
      - 0.0 to 11.9
      - 0.0 to 128.8
-     - 1,193
+     - 1,195
      - 270
      - 23%
    * - Covariance
@@ -1038,17 +1038,17 @@ must stay at or below 60% of its free area, because the clock tree, timing repai
      - 2,431
      - 57%
    * - Jacobi
-     - 28.1 to 114.0
+     - 28.1 to 109.1
      - 64.0 to 128.8
-     - 2,436
+     - 2,684
      - 1,416
-     - 58%
+     - 53%
    * - Scan
-     - 114.0 to 176.1
+     - 109.1 to 176.1
      - 64.0 to 128.8
-     - 2,863
+     - 2,615
      - 1,466
-     - 51%
+     - 56%
    * - CORDIC
      - 176.1 to 236.1
      - 64.0 to 128.8

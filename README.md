@@ -20,7 +20,7 @@ runs and a record of each.
 | Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload` |
 | Cells | about 50,000 planned, at most 150,000 | 105,770 synthesized, 106,688 placed | route-channels |
 | Starting utilization | 54% | 53.9% | route-channels |
-| Region cells against free area | ≤ 60% each | 59% at most (lag gather) | place-floorplan |
+| Region cells against free area | ≤ 60% each | 59% at most (lag gather) | floorplan check in CI, commit d4ef0c0 |
 | SLVT share | ≤ 32% of cells | 24.6% placed | route-channels |
 | Die and core | 2:1 outline | 261.900 x 130.950 um, core 259.740 x 128.790 um | route-channels |
 | Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 333.4 ps, 23.9 ps (taps within 3.6 ps), tree stage with placement parasitics | route-channels |
