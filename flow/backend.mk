@@ -15,7 +15,7 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_1_cts.odb $(FLOW_DIR)/scripts/post_cts_re
 cts: $(STAGE_DIR)/4_cts.odb
 
 # routing
-$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(COMMON)
+$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/regfile_keepout.tcl $(COMMON)
 	$(call stage,global_route.tcl,5_1_global_route)
 
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/route.tcl $(COMMON)

@@ -62,3 +62,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "bits 15 to 13 of a result beat are zero (interface, result beat table)"

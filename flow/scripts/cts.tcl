@@ -38,7 +38,8 @@ proc add_buffer {name cell x y input} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create [block] $name]
+  # a net named as its driver would clash with it in the Verilog netlist
+  set output [odb::dbNet_create [block] ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -225,10 +226,12 @@ dict for {tap loads} $free_groups {
 # unit gates, one copy for each tap and group
 # A gate whose registers fall under several taps, or into several groups, is
 # cloned once for each, with the same enables, so that every leaf tree starts
-# below its own tap. Each copy stands halfway from its tap to the centre of
+# below its own tap. Each copy stands part of the way from its tap to the centre of
 # its registers. At the centre, the tap nets of up to 20 gates carried 72 ps
-# of slew.
-set gate_share 0.5
+# of slew; halfway, tap 6's net, with 18 gate copies, still carried 61.4 ps
+# at SS to three of them, so the copies stand at 0.35 of the way, which
+# shortens each tap net by nearly a third.
+set gate_share 0.35
 set gate_count 0
 set gate_cell ICGx4_ASAP7_75t_SL
 foreach gate $unit_gates {
@@ -381,7 +384,7 @@ proc add_delay {output} {
   set inst [odb::dbInst_create [block] [master BUFx4_ASAP7_75t_SL] $name]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
-  set delayed [odb::dbNet_create [block] $name]
+  set delayed [odb::dbNet_create [block] ${name}_out]
   $delayed setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -13,6 +13,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
+# M3 and M5 kept clear beside the register files' pin columns
+source [file dirname [info script]]/regfile_keepout.tcl
+puts "global route: [regfile_keepouts] keep-outs beside the register files"
+
 pin_access
 file mkdir $stage_dir/reports
 global_route -congestion_iterations 30 -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
