@@ -57,8 +57,9 @@ Every register and clock gate is assigned to its nearest tap. The registers of o
 into strips of at most 96 across the longer side of their box, and the gate is copied once for every strip,
 with the enables of the original. The tree builder gives up to about 100 registers two levels of buffers and
 more of them three, which clocked the larger groups 30 to 40 ps later. This gives 166 gates, each of them an
-ICGx4 (SLVT) halfway between its tap and the centre of its registers. Placed at the centre, the gates loaded
-the tap nets with enough wire to reach 72 ps of slew. The registers on the free clock hang on a BUFx4 at their
+ICGx4 (SLVT) at 0.35 of the way from its tap to the centre of its registers. Placed at the centre, the gates
+loaded the tap nets with enough wire to reach 72 ps of slew, and halfway, tap 6 with 18 gate copies still reached
+61.4 ps at SS. At 0.35 the worst clock pin reads 60.0 ps at SS with placement parasitics (run route-keepout). The registers on the free clock hang on a BUFx4 at their
 tap for each strip, which stands in for the delay of a gate. The tree builder is given the gated nets and the
 free-clock nets only, so that it does not buffer the trunk again.
 
@@ -72,6 +73,9 @@ the tree is built. Afterwards each memory gets a copy of its unit gate halfway f
 memory's south end, and each clock pin a BUFx8 of its own in the channel beside it. A copy that arrives more
 than 10 ps before the registers' mean would get delay buffers like the branches above. The memories are kept off
 the tree builder because it builds a separate tree for macros and clocks them well before the registers.
+
+Each buffer that the script adds drives a net of its own name with ``_out`` appended, because a net and a cell
+of one name cannot both be read from the Verilog netlist.
 
 The trunk and H-tree nets carry the rule ``clock_trunk``, at twice the width and spacing of M6 and M7 (0.064 um
 each). Every clock net above the leaves is routed on M6 and M7.

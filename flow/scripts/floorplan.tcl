@@ -110,6 +110,35 @@ if {[llength [memory_instances]] != [llength $memory_order]} {
   error "floorplan: [llength [memory_instances]] memories in the netlist, [llength $memory_order] planned"
 }
 
+# M4 tracks through the memory pins
+# The memories' M4 pins lie at a multiple of 48 nm plus 60 nm from their
+# origin, which put them 30 nm off the platform's M4 tracks. M4 is on-grid
+# only, so the router reached every pin by a via from M5 or M3, and the vias
+# of neighbouring register-file pins broke the end-of-line rules. The M4
+# tracks are laid again through the pins, which all share one offset.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [[block] findTrackGrid $m4]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_offsets {}
+foreach inst [memory_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      dict set pin_offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $m4_pitch}] [$inst getName]
+    }
+  }
+}
+if {[dict size $pin_offsets] != 1} {
+  error "floorplan: memory pins at [dict size $pin_offsets] offsets from the M4 pitch"
+}
+set m4_offset [lindex [dict keys $pin_offsets] 0]
+lassign [$m4_grid getGridPatternX 0] m4_x_origin m4_x_count m4_x_pitch
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset [microns $m4_x_origin] -x_pitch [microns $m4_x_pitch] \
+  -y_offset [microns $m4_offset] -y_pitch [microns $m4_pitch]
+puts [format "floorplan: M4 tracks at %d nm plus multiples of %d nm, %d nm from the platform's" \
+  $m4_offset $m4_pitch [expr {$m4_offset - $m4_origin}]]
+
 odb::dbDoubleProperty_create [block] starting_cell_area $cell_area
 
 write_stage 2_1_floorplan
