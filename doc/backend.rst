@@ -121,9 +121,12 @@ crossed that column, detailed routing found no path to the pins and stopped (DRT
 places every memory with its column midway between two M5 tracks. The supply pins are M4 stripes across the
 memory, so the grid's vias stay on them.
 
-Detailed routing has not converged yet. At its nineteenth pass 1,368 of 1,871 markers stood at the register-file
-pin columns, where the vias of neighbouring pins, 0.144 um apart, break the M5 end-of-line rules against each
-other (runs/route-channels).
+The pins themselves lie at 60 nm plus a multiple of 48 nm from the memory's origin, which left them 30 nm off
+the platform's M4 tracks. M4 allows on-grid wires only, so the router reached each pin by a via from M5 or M3,
+and the vias of neighbouring register-file pins, 0.144 um apart, broke the end-of-line rules against each other
+(1,368 of 1,871 markers at the nineteenth pass in runs/route-channels). The floorplan therefore lays the M4
+tracks again with the pins' offset (42 nm), and global routing keeps M3 and M5 clear for 1 um beside each
+register-file pin column, so that every pin leaves on M4.
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the

@@ -924,11 +924,12 @@ Memory row
 
 The memories stand flush with the north edge of the core in data-flow order. Their pins lie on the west edge of
 the master (M4), so neighbours alternate between R0 and MY and stand back to back in pairs, and every pin edge
-faces a channel. The channel at the west edge of the core is 5.0 um wide and the channel between two pairs
+faces a channel. The channel at the west edge of the core is 5.05 um wide and the channel between two pairs
 6.0 um, except where two register files face each other (mat0 and mat1, vec0 and vec1). A register file has
 210 pins at 0.144 um, against 75 and 139 on the RAMs, so those two channels carry 420 pins each and are
 12.0 um wide. Each memory is then moved by less than one M5 pitch (48 nm) toward its channel, so that its pin
-column lies midway between two M5 tracks. A keep-out of four rows (1.08 um) surrounds each memory, and no cell may stand in it. Every memory input
+column lies midway between two M5 tracks, and the M4 tracks are laid 42 nm off the platform's origin so that
+they pass through the memories' pins. A keep-out of four rows (1.08 um) surrounds each memory, and no cell may stand in it. Every memory input
 needs about 50 ps of hold at each corner, that is about five buffers, and the channels hold them.
 
 .. list-table::
