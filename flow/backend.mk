@@ -2,8 +2,9 @@ SIGNOFF_CONFIG ?= signoff/eufaula_doa.toml
 SIGNOFF_OUT    ?= $(BUILD_DIR)/signoff-full
 SIGNOFF_JOBS   ?= $(THREADS)
 PYTHON         ?= python3
+PYTHON_EXE     ?= python3
 
-.PHONY: cts route final gds signoff
+.PHONY: cts route final gds signoff final-image
 
 # clock tree and post-tree repair
 $(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(COMMON)
@@ -66,3 +67,9 @@ signoff: $(STAGE_DIR)/6_final.gds $(SYNTH_NETLIST)
 	    STARTING_DB=$(STAGE_DIR)/2_floorplan.odb $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# picture of the final GDS, M2 to M7 and the memory outlines
+final-image: $(STAGE_DIR)/6_final.png
+
+$(STAGE_DIR)/6_final.png: $(STAGE_DIR)/6_final.gds $(FLOW_DIR)/scripts/gds_image.py
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_image.py $< $@
