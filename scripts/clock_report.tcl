@@ -75,6 +75,13 @@ set clock_net [$clock_port getNet]
 if {[$clock_net getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # Timing sees the extracted wires only once they are read back as SPEF;
+  # without that the tree was timed with ideal wires.
+  set spef [file join [file dirname [info script]] .. build clock_report_[pid].spef]
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics extracted
 } else {
   # Before routing, clock wires are estimated on M5 rather than at the

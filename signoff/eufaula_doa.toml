@@ -1,6 +1,9 @@
 include = "signoff/eufaula_doa.limits.toml"
 design = "design.json"
 
+# 106,000 cells and ten memories: every tool gets three times its default time
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
