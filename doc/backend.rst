@@ -126,7 +126,9 @@ the platform's M4 tracks. M4 allows on-grid wires only, so the router reached ea
 and the vias of neighbouring register-file pins, 0.144 um apart, broke the end-of-line rules against each other
 (1,368 of 1,871 markers at the nineteenth pass in runs/route-channels). The floorplan therefore lays the M4
 tracks again with the pins' offset (42 nm), and global routing keeps M3 and M5 clear for 1 um beside each
-register-file pin column, so that every pin leaves on M4.
+register-file pin column, so that every pin leaves on M4. With both, no marker stood at the pin columns after
+the fifteenth pass, and detailed routing ended at its pass limit of 24 with 146 markers, 128 of them M3 wires
+against the supply via stacks under the M9 straps (runs/route-tracks).
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the

@@ -75,7 +75,7 @@ Clock tree
 ``scripts/clock_report.tcl`` runs once for each mode (``func`` at 938 ps, ``shift`` at 10 ns) and corner (SS,
 TT, FF) in a session of its own. It reads the corner's cell views, the memories' typical views and the project
 SDC with ``clock_tree_built`` set, and propagates the clock. A routed database is extracted with the platform's
-rules. Before routing, parasitics are estimated from placement, with clock wires on M5.
+rules, and the parasitics are written and read back as SPEF, because timing does not see them otherwise. Before routing, parasitics are estimated from placement, with clock wires on M5.
 
 The tree is traced from the ``clk`` port through buffers, inverters and clock gates. Its sinks are the clock
 pins of the flops and the memories (two on each register file). Arrivals are those of the rising edge.

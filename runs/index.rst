@@ -189,3 +189,39 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - –
      - 14,648
      - route-channels
+   * - place-tracks
+     - detailed placement
+     - +20
+     - 0
+     - +18
+     - –
+     - –
+     - 13,876
+     - route-tracks
+   * - cts-tracks
+     - post-tree repair
+     - +0
+     - 0
+     - +29
+     - –
+     - –
+     - 14,629
+     - route-tracks
+   * - grt-tracks
+     - global route with repair
+     - −14
+     - −44
+     - +31
+     - 0
+     - –
+     - 14,652
+     - route-tracks
+   * - route-tracks
+     - sign-off on the GDS, detailed route stopped at pass 24
+     - −72
+     - −7,243
+     - +29
+     - 0
+     - 146
+     - 14,652
+     - route-tracks

@@ -7,30 +7,34 @@ makes it real symmetric by the unitary forward-backward transform, diagonalizes 
 with a CORDIC angle unit, and scans 128 angle bins for up to four spectrum minima, which leave on a 64-bit
 AXI4-Stream output. It is one flat block on ASAP7 at 1.066 GHz, with ten SRAM macros.
 
-![Placed layout](runs/place-channels.png)
+![Routed layout, M3 to M7](runs/route-tracks.png)
 
-The design is not signed off, and no routed database or GDS exists yet. The figures below name the run that gave each; runs/index.rst has the table of
-runs and a record of each.
+The design is not signed off. A routed GDS exists, and the first whole sign-off run on it gave SIGNOFF FAIL
+with 23 checks passed and five failed (slack, electrical, routing, drc, lvs); each miss stands in
+signoff/pending. The figures below name the run that gave each; runs/index.rst has the table of runs and a
+record of each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period, func | 938 ps | 938 ps constrained | every run |
-| Setup WNS at SS, placed | ≥ −47 ps at placement, ≥ 0 at sign-off | +20.0 ps, TNS 0 (ideal clocks) | route-channels |
-| Hold at FF, placed | ≥ 0 after hold repair | −14.5 ps before repair | route-channels |
-| Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload` |
-| Cells | about 50,000 planned, at most 150,000 | 105,770 synthesized, 106,688 placed | route-channels |
-| Starting utilization | 54% | 53.9% | route-channels |
+| Setup WNS at SS, signed off | ≥ 0 | −72.0 ps, 328 endpoints, TNS −7.243 ns (missed) | route-tracks, sign-off |
+| Hold, every corner and mode | ≥ 0 | +1.9 ps worst | route-tracks, sign-off |
+| Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload`, sign-off goals |
+| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized, 111,438 final | route-tracks |
+| Starting utilization | 54% | 53.9% (57.0% final) | route-tracks |
 | Region cells against free area | ≤ 60% each | 59% at most (lag gather) | floorplan check in CI, commit d4ef0c0 |
-| SLVT share | ≤ 32% of cells | 24.6% placed | route-channels |
-| Die and core | 2:1 outline | 261.900 x 130.950 um, core 259.740 x 128.790 um | route-channels |
-| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 333.4 ps, 23.9 ps (taps within 3.6 ps), tree stage with placement parasitics | route-channels |
-| Clock-pin slew | ≤ 60 ps at every corner | 61.4 ps at SS with 3 gate clock pins over, 51.4 ps at TT, 49.0 ps at FF | route-channels |
-| Port registers from the mean arrival | ≤ 47 ps | +8.8 ps at most | route-channels |
-| Setup and hold after the tree | ≥ 0 | setup −1.9 ps at SS (TNS −3.8 ps), hold +28.8 ps at SS and +7.1 ps at FF | route-channels |
-| Global route | no overflow | no overflow, setup +0.2 ps at SS, hold +29.5 ps at SS and +9.6 ps at FF | route-channels |
-| Detailed route | no violation | 1,871 violations when stopped at pass 19, 1,368 of them at the register-file pin columns; no GDS yet | route-channels |
-| Static IR drop per rail | ≤ 3% | not run | |
-| Slice registers from their sites after routing | ≤ 1 um | 0 um placed, not routed | place-floorplan |
+| SLVT share | ≤ 32% of cells | 25.5% final | route-tracks |
+| Die and core | 2:1 outline | 261.900 x 130.950 um, core 259.740 x 128.790 um | route-tracks |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 313.5 ps, 35.0 ps (taps within 4.6 ps), extracted | route-tracks |
+| Clock-pin slew | ≤ 60 ps at every corner | 64.1 ps at SS with 7 gate clock pins of tap 6 over (missed), 54.8 ps at TT, 52.3 ps at FF | route-tracks |
+| Port registers from the mean arrival | ≤ 47 ps | +15.2 ps at most | route-tracks |
+| Signal slew | ≤ 320 ps | 40 pins over at SS, worst 1.203 ns on a tie net (missed) | route-tracks, sign-off |
+| Global route | no overflow | no overflow | route-tracks |
+| Detailed route | no violation | 146 markers when stopped at pass 24, 128 of them M3 against supply via stacks (missed) | route-tracks |
+| DRC and LVS | clean | power-grid via arrays break V6, V8 and M7 rules; one supply short at a V8 (missed) | route-tracks, sign-off |
+| Static IR drop per rail | ≤ 3% | 1.11% on VDD, 2.48% on VSS, with 2.0 mW per memory | route-tracks, sign-off |
+| Power | | 78.9 mW at TT on the workload, 43.9 mW of it in the memories (their Liberty power and 2.0 mW each) | route-tracks, sign-off |
+| Slice registers from their sites after routing | ≤ 1 um | 0.000 um | route-tracks |
 
 ## RTL freeze
 
@@ -48,8 +52,9 @@ the stages after placement and doc/integration.rst what chip integration needs.
 The test command is `make ci`, which CI calls through `.ci/run`. It runs the model's self-checks, the sign-off
 command on the design description, the bench and its mutants, the flow through global placement with its
 failure checks, the early sign-off on the placed database, and the floorplan and scan check. `make signoff`
-rebuilds every stage and runs the whole sign-off with the project's own scripts. It has not yet run to the end,
-because detailed routing has not converged (runs/route-channels), so no whole sign-off run exists.
+rebuilds every stage and runs the whole sign-off with the project's own scripts. Its stages and the sign-off
+ran to the end once (runs/route-tracks), with detailed routing stopped at pass 24 instead of the router's
+default limit.
 
 ## Tools
 
