@@ -1253,6 +1253,9 @@ The minimum delays are zero. The input stream's first flop and the result stream
 pins, so ``s_axis_tready`` comes straight from a flop. The scan ports' budget is the tester's share of the
 period, and in the functional mode it only bounds the scan-in paths that the case analysis leaves.
 
+The block is one flat level with no hardened partition, so the sign-off's own timing of the routed block is its
+flat timing, and no separate flat-timing script across levels is needed.
+
 Test
 ----
 
