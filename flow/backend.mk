@@ -16,6 +16,11 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_1_cts.odb $(FLOW_DIR)/scripts/post_cts_re
 cts: $(STAGE_DIR)/4_cts.odb
 
 # routing
+# Detailed routing stops after pass 24. On 14 threads that took 1 h 21 min,
+# and the markers left then are listed in signoff/pending.
+ROUTE_ITERATIONS ?= 24
+export ROUTE_ITERATIONS
+
 $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/regfile_keepout.tcl $(COMMON)
 	$(call stage,global_route.tcl,5_1_global_route)
 

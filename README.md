@@ -53,8 +53,9 @@ The test command is `make ci`, which CI calls through `.ci/run`. It runs the mod
 command on the design description, the bench and its mutants, the flow through global placement with its
 failure checks, the early sign-off on the placed database, and the floorplan and scan check. `make signoff`
 rebuilds every stage and runs the whole sign-off with the project's own scripts. Its stages and the sign-off
-ran to the end once (runs/route-tracks), with detailed routing stopped at pass 24 instead of the router's
-default limit.
+ran to the end once (runs/route-tracks), with detailed routing stopped at its limit of pass 24
+(`ROUTE_ITERATIONS` in flow/backend.mk). The tree and global route of that run used 8 threads and detailed
+routing 14, where `make signoff` uses `THREADS` (6 unless given).
 
 ## Tools
 
