@@ -46,3 +46,14 @@ load_ff = 5.0
 figure = "cycles_per_detection_at_3_lanes"
 value = "bench_detection_cycles * bench_lanes / 3"
 max = 21000
+
+# outline at RTL freeze: 2:1 wide at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34300
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
