@@ -1155,15 +1155,24 @@ Power grid
      - vertical
      - 1.6 um
      - VDD and VSS 9.2 um apart, every 21.6 um east of the memory row
+   * - M9
+     - vertical
+     - 0.8 um
+     - A VDD and VSS pair, 0.8 um apart, 3 um from the east edge
    * - M8
      - horizontal
-     - 1.6 um
-     - VDD and VSS 3.8 um apart, every 10.8 um from 2.0 um, below the memory row
+     - 0.4 um
+     - Centred on a rail of its own net, VSS and VDD 5.13 um apart, every 10.8 um, below the memory row
 
-Via stacks join the M9 straps to the M1 and M2 rails where they cross and to the memories' M4 supply pins. The M8
-straps stop below the memory row, because over a memory an M8 strap of one net would block the via stacks from
-the other net's M4 pins to M9. Vias between M8 and M9 use a cut pitch of 0.114 um, because the default array
-breaks the via spacing rule. The block's supply pins are the M9 straps.
+Via stacks join the M9 straps to the M1 and M2 rails where they cross and to the memories' M4 supply pins. Every
+stack is five cuts wide at a pitch of 0.116 um. That pitch meets the V6 and V8 spacing rules, keeps the M7 pads
+under their maximum width of 640 nm, and gives no pad a width that is an even multiple of its layer's minimum
+width, which the deck forbids on M5 to M7. An M8 strap covers only its own rail, so no stack of the other net
+crosses it, and the rail's stacks join it to the M9 straps. Inside each M8 to M9 array, the rail stack's V8 cuts
+are removed, because the two arrays' cuts would overlap. The M8 straps stop below the memory row, because over a
+memory an M8 strap of one net would block the via stacks from the other net's M4 pins to M9. The block's supply
+pins are the M9 straps.
+
 
 Placement
 ~~~~~~~~~

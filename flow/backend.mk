@@ -4,7 +4,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 PYTHON         ?= python3
 PYTHON_EXE     ?= python3
 
-.PHONY: cts route final gds signoff final-image
+.PHONY: cts route eco final gds grid-drc signoff final-image
 
 # clock tree and post-tree repair
 $(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(COMMON)
@@ -16,21 +16,28 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_1_cts.odb $(FLOW_DIR)/scripts/post_cts_re
 cts: $(STAGE_DIR)/4_cts.odb
 
 # routing
-# Detailed routing stops after pass 24. On 14 threads that took 1 h 21 min,
-# and the markers left then are listed in signoff/pending.
-ROUTE_ITERATIONS ?= 24
-export ROUTE_ITERATIONS
+# Detailed routing runs on 14 threads and the other stages on THREADS, since
+# a stage repeats exactly only at the thread count it was recorded with.
+ROUTE_THREADS = 14
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/regfile_keepout.tcl $(COMMON)
 	$(call stage,global_route.tcl,5_1_global_route)
 
+$(STAGE_DIR)/5_2_route.odb: THREADS = $(ROUTE_THREADS)
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/route.tcl $(COMMON)
 	$(call stage,route.tcl,5_2_detail_route)
 
 route: $(STAGE_DIR)/5_2_route.odb
 
+# repair on the extracted routed database, with incremental routing
+$(STAGE_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
+$(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/eco.tcl $(COMMON)
+	$(call stage,eco.tcl,5_3_eco)
+
+eco: $(STAGE_DIR)/5_3_eco.odb
+
 # fill and final database
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
 	$(call stage,finish.tcl,6_finish)
 
 $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v: $(STAGE_DIR)/6_final.odb
@@ -60,6 +67,24 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(STAGE_DIR)/klayout.lyt
 	test $${PIPESTATUS[0]} -eq 0
 
 gds: $(STAGE_DIR)/6_final.gds
+
+# the power grid alone, streamed from the floorplan and given to the deck
+$(STAGE_DIR)/2_grid.def: $(STAGE_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/grid_layout.tcl
+	$(call stage,grid_layout.tcl,2_6_grid_layout)
+
+$(STAGE_DIR)/2_grid.gds: $(STAGE_DIR)/2_grid.def $(STAGE_DIR)/klayout.lyt
+	@mkdir -p $(STAGE_LOG)
+	cd $(STAGE_DIR) && env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=eufaula_doa \
+	  -rd in_def=$(STAGE_DIR)/2_grid.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_LOG)/2_7_grid_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+GRID_OUT ?= $(BUILD_DIR)/signoff-grid
+
+grid-drc: $(STAGE_DIR)/2_grid.gds
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only drc \
+	  -D layout_odb=$(STAGE_DIR)/2_grid.odb -D layout_gds=$(STAGE_DIR)/2_grid.gds --out $(GRID_OUT)
 
 # sign-off and the project's own checks
 # Every part runs before the verdict, so that one failure does not hide the

@@ -2,7 +2,7 @@ FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 export PROJECT_ROOT
 
-THREADS     ?= 6
+THREADS     ?= 8
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 BUILD_DIR   ?= $(PROJECT_ROOT)/build
 FLOW_HOME   ?= /opt/orfs/flow

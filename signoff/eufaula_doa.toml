@@ -4,10 +4,15 @@ design = "design.json"
 # 106,000 cells and ten memories: every tool gets three times its default time
 patience = 3
 
+# the grid check gives the floorplan's own database and GDS here
+[vars]
+layout_odb = "build/flow/6_final.odb"
+layout_gds = "build/flow/6_final.gds"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$layout_odb"
+gds = "$layout_gds"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -40,6 +40,21 @@ proc apply_dont_use {} {
 
 proc set_parasitics {} {
   source $::platform/setRC.tcl
+
+  # Fitted to the sign-off extraction of run route-tracks (45,891 signal
+  # nets, routed length per layer against extracted totals). The platform's
+  # values read wire capacitance 4 to 20% low, and the Steiner estimate missed
+  # the routing detour, so placement estimates read the worst paths 82 ps
+  # better than extraction (16 ps with these).
+  set_layer_rc -layer M2 -resistance 3.07728E-02 -capacitance 1.92481E-01
+  set_layer_rc -layer M3 -resistance 3.20163E-02 -capacitance 1.66325E-01
+  set_layer_rc -layer M4 -resistance 1.82365E-02 -capacitance 1.99756E-01
+  set_layer_rc -layer M5 -resistance 1.91569E-02 -capacitance 1.78722E-01
+  set_layer_rc -layer M6 -resistance 1.20312E-02 -capacitance 1.89730E-01
+  set_layer_rc -layer M7 -resistance 1.26601E-02 -capacitance 1.75877E-01
+  set_wire_rc -signal -resistance 3.69399E-02 -capacitance 1.99129E-01
+  set_wire_rc -clock -resistance 4.31107E-02 -capacitance 1.53866E-01
+
   # The platform leaves M8 and M9 without resistance, which stops the
   # power-grid analysis (PSM-0021).
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -167,9 +167,9 @@ proc iterm_location {iterm} {
 # each tap and gate are cut into strips of at most branch_limit, across the
 # longer side of their box.
 set branch_limit 96
-proc split_loads {loads} {
+proc split_loads {loads limit} {
   set count [llength $loads]
-  set parts [expr {($count + $::branch_limit - 1) / $::branch_limit}]
+  set parts [expr {($count + $limit - 1) / $limit}]
   if {$parts < 2} {
     return [list $loads]
   }
@@ -212,7 +212,7 @@ foreach iterm $free_sinks {
 dict for {tap loads} $free_groups {
   lassign [lindex $taps $tap] tap_net x y
   set part 0
-  foreach group [split_loads $loads] {
+  foreach group [split_loads $loads $branch_limit] {
     set name [expr {$part ? "clock_free_${tap}_$part" : "clock_free_$tap"}]
     set net [add_buffer $name BUFx4_ASAP7_75t_SL $x $y $tap_net]
     foreach iterm $group {
@@ -228,9 +228,8 @@ dict for {tap loads} $free_groups {
 # cloned once for each, with the same enables, so that every leaf tree starts
 # below its own tap. Each copy stands part of the way from its tap to the centre of
 # its registers. At the centre, the tap nets of up to 20 gates carried 72 ps
-# of slew; halfway, tap 6's net, with 18 gate copies, still carried 61.4 ps
-# at SS to three of them, so the copies stand at 0.35 of the way, which
-# shortens each tap net by nearly a third.
+# of slew. At 0.35 of the way the tap nets are nearly a third shorter than
+# halfway, and crowded tap nets are split further below.
 set gate_share 0.35
 set gate_count 0
 set gate_cell ICGx4_ASAP7_75t_SL
@@ -245,7 +244,7 @@ foreach gate $unit_gates {
   set parts {}
   dict for {tap loads} $groups {
     set part 0
-    foreach group [split_loads $loads] {
+    foreach group [split_loads $loads $branch_limit] {
       lappend parts [list [expr {$part ? "_tap${tap}_$part" : "_tap$tap"}] $tap $group]
       incr part
     }
@@ -489,6 +488,55 @@ foreach copy $memory_gates {
   set net [[$copy findITerm GCLK] getNet]
   puts [format "cts: %s at %.1f ps against the mean %.1f ps" [$copy getName] [mean_arrival [register_pins $net]] $target]
 }
+
+detailed_placement
+
+# crowded taps
+# A tap net with more than tap_limit loads, or more than tap_reach um from
+# the tap buffer to its loads in all, is cut into strips, each on a twin of
+# the tap buffer at the same spot. With 18 gate copies and a free buffer on
+# one BUFx16f, tap 6 reached 64.1 ps of slew at SS once routed. The reach is
+# taken on the final placement, since the gate copies pulled into the pockets
+# under the register files end up 20 to 35 um up the channels between them
+# once the leaf trees are in.
+set tap_limit 12
+set tap_reach 200
+set twin_count 0
+set index 0
+foreach tap $taps {
+  lassign $tap tap_net node_x node_y
+  set tap_input [[[$tap_net getFirstOutput] getInst] findITerm A]
+  lassign [iterm_location $tap_input] buffer_x buffer_y
+  set loads {}
+  set reach 0.0
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [iterm_location $iterm] x y
+      set reach [expr {$reach + abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    }
+  }
+  set count [llength $loads]
+  if {!$count} {
+    incr index
+    continue
+  }
+  set parts [expr {max(($count + $tap_limit - 1) / $tap_limit, int(ceil($reach / $tap_reach)))}]
+  set part 0
+  foreach group [split_loads $loads [expr {($count + $parts - 1) / $parts}]] {
+    if {$part} {
+      set net [add_buffer clock_tap_${index}_$part $tree_cell $node_x $node_y [$tap_input getNet]]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr twin_count
+    }
+    incr part
+  }
+  incr index
+}
+puts "cts: $twin_count twin tap buffers on taps with more than $tap_limit loads or $tap_reach um of reach"
 
 detailed_placement
 check_placement -verbose

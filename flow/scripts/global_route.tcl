@@ -33,8 +33,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
+# The margin stands for the detour of congested nets, which no per-layer
+# value carries: on run route-tracks the extraction's 50 worst paths read 53 ps
+# worse than this estimate, though its own 50 worst only 9 ps.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -max_passes 5 -max_utilization 70
+repair_timing -setup -setup_margin 20 -max_passes 5 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair_timing.rpt

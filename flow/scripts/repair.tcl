@@ -1,5 +1,11 @@
 source [file dirname [info script]]/common.tcl
 read_stage 3_3_scan_stitch
+
+# tie cells
+# Synthesis leaves one TIEHIx1 for 268 pins across the die and one TIELOx1
+# for 12, so every load gets a tie cell beside it.
+repair_tie_fanout -separation 0.5 -max_fanout 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 -max_fanout 1 TIELOx1_ASAP7_75t_L/L
 estimate_parasitics -placement
 
 # port buffers
