@@ -30,14 +30,23 @@ early: place
 ci: model-check function ci-flow early check-floorplan
 
 # hand-off views from the routed database
+# FINAL_DB comes from scripts/checks.mk. The GDS is taken from beside it.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_ENV  = env PROJECT_ROOT=$(CURDIR) FINAL_DB=$(CURDIR)/build/flow/6_final.odb HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
+FINAL_GDS   ?= $(dir $(FINAL_DB))6_final.gds
+HANDOFF_OUT  = $(abspath $(HANDOFF_DIR))
+HANDOFF_ENV  = env PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FINAL_DB=$(abspath $(FINAL_DB)) HANDOFF_DIR=$(HANDOFF_OUT)
 
-.PHONY: handoff
-handoff: build/flow/6_final.odb
-	$(HANDOFF_ENV) HANDOFF_VIEW=physical openroad -no_init -no_splash -exit flow/scripts/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_VIEW=SS openroad -no_init -no_splash -exit flow/scripts/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_VIEW=FF openroad -no_init -no_splash -exit flow/scripts/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_VIEW=func openroad -no_init -no_splash -exit flow/scripts/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_VIEW=shift openroad -no_init -no_splash -exit flow/scripts/handoff.tcl
-	cp build/flow/6_final.gds $(HANDOFF_DIR)/eufaula_doa.gds
+.PHONY: handoff handoff-check
+handoff: $(FINAL_DB) $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_OUT)/logs
+	rm -f $(HANDOFF_OUT)/eufaula_doa* $(HANDOFF_OUT)/readback.txt
+	@for view in physical SS FF func shift; do \
+	  echo "handoff: $$view"; \
+	  $(HANDOFF_ENV) HANDOFF_VIEW=$$view $(OPENROAD) flow/scripts/handoff.tcl >$(HANDOFF_OUT)/logs/$$view.log 2>&1 || \
+	    { echo "handoff: $$view failed, see $(HANDOFF_OUT)/logs/$$view.log"; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF_OUT)/eufaula_doa.gds
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
+
+handoff-check:
+	env FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) $(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_OUT)
