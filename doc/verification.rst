@@ -91,8 +91,8 @@ Runs
      - Full-scale, dead-channel, negated-channel and ±λ scenes, all −32768 and all zero (Design review, R1, R5
        and R16).
    * - ``+test=sources``
-     - No source, more than four above the threshold, exactly four, 18 equal eigenvalues and one minimum for
-       four sources (Design review, R18).
+     - No source, more than four above the threshold, exactly four, 18 equal eigenvalues, a fifth minimum 7
+       below the fourth with the same depth field, and one minimum for four sources (Design review, R18).
    * - ``+test=lag31``
      - 31 pairs on one lag at full scale, then 32 and 40, which wrap (Design review, R15).
    * - ``+test=reset_entry``
@@ -135,7 +135,9 @@ Run length
 ~~~~~~~~~~
 
 At two lanes a detection takes about 24,600 cycles from its last input beat to its last result beat, and the
-eleven runs take 2.0 million cycles together, which is about 27 seconds in Verilator on an unloaded machine.
+eleven runs take 2.04 million cycles together. The cycle counts below are those of run verif-function, whose
+bench check took 34.9 seconds of simulation in all, with the coverage build running beside it (25.9 seconds
+for 1.98 million cycles in the whole sign-off of run route-tracks, before ``sources`` gained a detection).
 
 .. list-table::
    :header-rows: 1
@@ -146,23 +148,23 @@ eleven runs take 2.0 million cycles together, which is about 27 seconds in Veril
    * - ``+test=workload``
      - 444,000
    * - ``+test=stalls +seed=1``
-     - 143,000
+     - 168,000
    * - ``+test=config +delays=...``
      - 303,000
    * - ``+test=config +seed=2``
-     - 101,000
+     - 102,000
    * - ``+test=malformed +seed=3``
-     - 132,000
+     - 119,000
    * - ``+test=extremes``
      - 150,000
    * - ``+test=sources``
-     - 126,000
+     - 151,000
    * - ``+test=lag31``
      - 101,000
    * - ``+test=reset_entry``
-     - 202,000
+     - 203,000
    * - ``+test=resets +seed=1``
-     - 148,000
+     - 134,000
    * - ``+test=resets +seed=2``
      - 163,000
 
@@ -204,6 +206,178 @@ Plusargs
      - Delays of the configuration packets in the ``config`` run, in cycles, or ``end-N``
    * - ``+period_ns=P``
      - Clock period, added by sign-off to every run
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14
+of them. A mutant that it cannot prove equivalent within its time limit and that no run catches is a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run
+     - All, caught
+     - All, equivalent
+     - Control, caught
+     - Control, equivalent or set aside
+   * - route-tracks (whole sign-off)
+     - 26 of 30
+     - 3
+     - 15 of 20
+     - 1 and 2
+   * - verif-function
+     - 27 of 30
+     - 3
+     - 15 of 20
+     - 1 and 2
+
+Run verif-function is the lock, design, bench, coverage and mutants checks of sign-off 1.6d on this revision.
+It draws the same mutants as route-tracks, since the RTL is unchanged. Of the nine survivors of route-tracks,
+mutant 28 is now caught by ``+test=sources``. The other eight change no output under any input. Five of them
+are proved so by the SymbiYosys runs in ``tb/formal``, and the other three by the arguments below. They stay
+survivors in the sign-off, whose own proof gives up on a design of this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 11
+     - ``doa_control.sv:176``, ``covariance_enable`` stuck at 1, so the covariance clock never stops
+     - Equivalent, by argument
+   * - 15
+     - ``doa_lag_gather.sv:22``, ``clear_q`` set instead of cleared by reset
+     - Equivalent, by argument
+   * - 18
+     - ``doa_regfile_128x64.sv:11``, write enable of ``u_jacobi.u_vec1`` stuck at 1
+     - Equivalent, proved by ``jacobi.sby``
+   * - 28
+     - ``doa_prefix_adder.sv:28``, generate bit 4 inverted in the compare of kept minimum 3 in the result unit
+     - Caught by ``+test=sources`` in run verif-function
+   * - 92
+     - ``doa_jacobi.sv:196``, the pair-pass arm of ``next_pair`` taken in every state
+     - Equivalent, proved by ``jacobi.sby``
+   * - 96
+     - ``doa_scan.sv:518``, ``power_pending`` no longer cleared at start
+     - Equivalent, proved by ``scan.sby``
+   * - 98
+     - ``doa_source_select.sv:80``, the equality of the tie term inverted
+     - Equivalent, proved by ``source_select.sby``
+   * - 107
+     - ``doa_source_select.sv:80``, the index compare of the tie term stuck at 0
+     - Equivalent, proved by ``source_select.sby``
+   * - 111
+     - ``doa_matrix_build.sv:105``, reset puts the state in ``MAXIMUM`` instead of ``IDLE``
+     - Equivalent, by argument
+
+Caught mutant
+~~~~~~~~~~~~~
+
+Mutant 28 breaks the carry of bits 5 and 4 in the comparison of a new minimum with the fourth entry of the
+kept list, which changes the sign only when the two values agree from bit 6 up. No case had two minima that
+close, so the ``sources`` case now plays its four-source scene once more with bin 120 set to the vector of bin
+105, elements 9 and 11 raised by 1 and 2. D(120) is then 7 below D(105), the fourth minimum, and both give the
+same depth field. The specification ranks the minima by D itself, so bin 120 must be reported at rank 3. The
+mutant keeps bin 105 there and fails at result beat 16. ``+test=stalls +seed=1`` plays the same case, and
+fails on the mutant in the same way when the bench of run verif-function is repeated on it alone
+(``+signoff_mutant=28``).
+
+Proofs
+~~~~~~
+
+Each proof binds a checker to one unit, starts from any state with reset asserted in the first cycle, and
+leaves every input free after it, with the assumptions listed. The memory macros are replaced by free
+outputs. Each was run with ``sby -f NAME.sby`` in ``tb/formal`` and passed with ``abc pdr``. Every assertion was
+also seen to fail once its condition or one of the assumptions was changed, so none holds vacuously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Proof
+     - Assertion
+     - Assumption
+   * - ``jacobi.sby``
+     - The pair-pass expression of ``next_pair`` equals ``next_pair`` in every state, so mutant 92 changes
+       nothing. vec1 word 0 is never read or written by the design, and an idle vec1 port carries address 0 and
+       data 0, so mutant 18 writes only zeros to an unused word.
+     - Matrix build writes and the scan reads rows 0 to 17 and words 0 to 4 only
+   * - ``scan.sby``
+     - At a start in ``IDLE``, ``power_pending`` is already low and no projection is setting it, so the clear
+       that mutant 96 removes has nothing to clear
+     - None
+   * - ``source_select.sby``
+     - When a candidate above the threshold arrives, every valid rank holds a lower index, so the term
+       ``candidate_index < rank_index[r]`` is false, as are both mutated forms of it (mutants 98 and 107)
+     - Eigenvalues arrive in rising index order after each start
+
+The assumptions hold in the block. Matrix build counts rows to 17 and words to 4, and the scan copies the rows
+that source select reports, which are eigenvalue rows or 0. Control starts jacobi and source select in the same
+cycle. The eigenvalue pass of jacobi reads rows 0 to 17 in order, five words each, every eigenvalue leaves a
+fixed number of cycles after the last word of its row, and jacobi returns to ``IDLE`` only after row 17 has
+left. A proof of this order on jacobi alone did not finish within 20 minutes with ``abc pdr`` and was left out.
+
+Equivalent by argument
+~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 11 holds the covariance clock gate open. The gate is closed only while covariance is idle with no start
+and no lag map write. The bank, the configuration and the counters are loaded in every idle cycle that the
+clock reaches, and so also at the start edge, which the gate passes in both designs. The phase is ``IDLE``, and
+``done``, ``clear`` and the valid flags of the read, entry, operand and lag pipelines are low from the edge that
+leaves ``FINISH``, the last one that the gate passes. The map word, the lag weights and the snapshot buffers
+load only under those flags. The other pipeline registers (``lag_delay``, the entry fields) do change in the
+extra cycles, but each is read only beside a valid flag that is low. The lag map output turns unknown in each
+extra cycle and is read only in the cycle after a read. Of the unit's outputs only ``add_lag`` changes, and the
+lag gather reads it only with ``add_valid`` high and is gated off at the time.
+
+Mutant 15 sets ``clear_q`` through reset, so the lag sums are zeroed in reset instead of keeping their old
+values. Matrix build reads the sums only after covariance ``done``, and every covariance starts with ``clear``,
+which zeroes every sum before its first product arrives (an RTL assertion checks that ``clear`` never meets a
+product). No sum from before a reset is ever read.
+
+Mutant 111 sends matrix build into ``MAXIMUM`` at reset, so after every reset it runs one build on stale lag
+sums. That build takes about 730 cycles (52 maximum steps, 13 exponent cycles, 648 element cycles and the
+flush), writes the eigensolver memories and ends with ``done``, which control ignores in ``IDLE`` and
+``COVARIANCE``. The first real build cannot start until a detection has been received and has passed
+covariance, which is more than 1,450 cycles after reset (32 beats, then 8 preload, 1,408 walk and 18 weight
+cycles). That build writes every word of both memories, the block exponent and σ again before jacobi starts.
+The datapath registers of the unit have no reset, so a real build already starts from whatever an earlier
+build left in them. The eigensolver stays idle during the extra build, and its lane operands stay zero, so the
+covariance of a detection that arrives meanwhile is not disturbed.
+
+Coverage
+--------
+
+All runs together must reach 90% of the RTL's lines and branches. Run verif-function reached 99.46% of the
+lines (1,478 of 1,486) and 99.09% of the branches (652 of 658), the same as run route-tracks. Sign-off leaves
+out 23 points in constant functions. Every point that stays uncovered is unreachable at two lanes with
+``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - ``doa_jacobi.sv:219``, ``WAIT_ANGLES`` after a V rotation
+     - The eigensolver's schedule does not depend on the data, since the CORDIC has a fixed latency and every
+       pass has 81 cycles. At two lanes the angles of the next round are always complete when a V rotation
+       ends.
+   * - ``doa_jacobi.sv:246`` and 247, the ``default`` arm of the state case
+     - Codes 10 to 15 of the 4-bit state are never entered
+   * - ``doa_jacobi.sv:644``, the arm for an element beyond 17
+     - At two lanes, lane *m* of cycle *c* holds element 2 *c* + *m*, which is at most 17. The arm serves four
+       lanes.
+   * - ``doa_jacobi.sv:749`` to 754, the delayed write of word 4
+     - ``DELAY_LAST_WORD`` is false at two lanes, so ``late_valid`` is always low. Words 3 and 4 complete in
+       the same cycle only at three lanes.
+   * - ``doa_matrix_build.sv:116`` and ``doa_source_select.sv:114``, ``IDLE`` without ``start``
+     - The clock gates of both units open only for reset, start or busy, so an edge in ``IDLE`` outside reset
+       always comes with ``start``. The arm is reachable only with ``scan_en`` high, which opens every gate.
 
 Checks that are not made
 ------------------------

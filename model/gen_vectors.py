@@ -356,11 +356,23 @@ def sources():
              for n in range(32)]
     add_detection(stream, white, 0, "spatially white, 18 equal eigenvalues")
 
+    # Bin 120 takes the vector of bin 105 with elements 9 and 11 raised by 1 and 2, which puts its D just 7
+    # below that of bin 105. The fifth minimum must then displace the fourth although both give the same depth.
+    near = [list(vector) for vector in STANDARD_STEERING]
+    near[120] = near[105][:]
+    near[120][9] += 1
+    near[120][11] += 2
+    near_banks = steering_banks(near)
+    stream.add("steering bin 120 set just below bin 105",
+               config_packet([(model.TARGET_STEERING, s << 8 | word, near_banks[s][word])
+                              for s in range(3) for word in (240, 241)]))
+    add_detection(stream, four, 3, "4 sources, fifth minimum 7 below the fourth")
+
     # every bin with the same vector leaves bin 0 as the only local minimum
     flat = steering_banks([STANDARD_STEERING[64]] * model.BINS)
     stream.add("every steering bin set to bin 64", config_packet(steering_writes(flat)))
     add_detection(stream, four, 3, "4 sources, flat spectrum")
-    return stream, {"K": [0, 4, 4, 4, 4]}
+    return stream, {"K": [0, 4, 4, 4, 4, 4]}
 
 
 def lag31_pairs(count):
@@ -465,7 +477,11 @@ def verify(name, stream, expected, run):
         assert [d["K"] for d in detections] == expected["K"]
         above = [sum(model.above_threshold(E, d["e"], d["threshold"]) for E in d["E"]) for d in detections]
         assert above[1] > 4 and above[2] == 4 and above[3] == model.N, above
-        assert detections[4]["local_minima"] == [0] and len(detections[4]["beats"]) == 1
+        near = detections[4]
+        assert near["minima"] == [46, 15, 76, 120] and 105 in near["local_minima"]
+        assert near["D"][105] - near["D"][120] == 7
+        assert model.sat16(model.rne(near["D"][105], 15)) == model.sat16(model.rne(near["D"][120], 15))
+        assert detections[5]["local_minima"] == [0] and len(detections[5]["beats"]) == 1
     if name == "lag31":
         exact = detections[0]["S"][0][5]
         assert exact == 31 * 32 << 31 and exact >= 1 << 40
