@@ -23,6 +23,9 @@ so a change restarts the flow at the stage that it touches.
    * - Detailed route
      - ``flow/scripts/route.tcl``
      - ``5_2_route.odb``
+   * - Repair on the extracted database
+     - ``flow/scripts/eco.tcl``
+     - ``5_3_eco.odb``
    * - Fill and final database
      - ``flow/scripts/finish.tcl``
      - ``6_1_fill.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``
@@ -30,7 +33,10 @@ so a change restarts the flow at the stage that it touches.
      - ``flow/backend.mk``
      - ``6_final.gds``
 
-The make targets are ``cts``, ``route``, ``final``, ``gds`` and ``signoff``. ``make signoff`` builds every stage
+The make targets are ``cts``, ``route``, ``eco``, ``final``, ``gds`` and ``signoff``. Detailed routing and the
+repair after it run on 14 threads and the other stages on ``THREADS`` (8 by default), since a stage repeats
+exactly only at the thread count it was recorded with. ``make grid-drc`` streams the floorplan's grid alone,
+with the memories, tap and end cells, and gives it to the sign-off's deck (runs/grid-stacks). ``make signoff`` builds every stage
 that is out of date, runs the sign-off configuration into ``build/signoff-full`` and then the checks of
 ``scripts/checks.mk`` on the final database. All of them run before the verdict, and any failure fails the target.
 
@@ -59,8 +65,15 @@ with the enables of the original. The tree builder gives up to about 100 registe
 more of them three, which clocked the larger groups 30 to 40 ps later. This gives 166 gates, each of them an
 ICGx4 (SLVT) at 0.35 of the way from its tap to the centre of its registers. Placed at the centre, the gates
 loaded the tap nets with enough wire to reach 72 ps of slew, and halfway, tap 6 with 18 gate copies still reached
-61.4 ps at SS. At 0.35 the worst clock pin reads 60.0 ps at SS with placement parasitics (run route-keepout). The registers on the free clock hang on a BUFx4 at their
-tap for each strip, which stands in for the delay of a gate. The tree builder is given the gated nets and the
+61.4 ps at SS. At 0.35 the worst clock pin reads 60.0 ps at SS with placement parasitics (run route-keepout), and routed, tap
+6, whose BUFx16f drove 18 gate copies and a free-clock buffer, reached 64.1 ps (run route-tracks). The
+registers on the free clock hang on a BUFx4 at their tap for each strip, which stands in for the delay of a
+gate.
+
+Once the leaf trees are built and legalised, a tap net with more than 12 loads, or more than 200 um from its
+buffer to its loads in all, is cut into strips across the longer side of its box, and each strip gets a twin of
+the tap buffer at the same spot. The reach is taken on the final placement, because gate copies placed in the
+pockets under the register files end 20 to 35 um up the channels between them. The tree builder is given the gated nets and the
 free-clock nets only, so that it does not buffer the trunk again.
 
 The tree builder balances each net on its own, so a gate copy with a few registers still ends ahead of the
@@ -86,6 +99,13 @@ Repair
 After the tree, ``::clock_tree_built`` is set and the constraints are read again, so the port budgets count
 from the mean arrival at the built tree. Clock wires are estimated with M5's resistance and capacitance, since
 the platform's clock default (51 ohm/um) lies far above the layers that the tree uses.
+
+Every stage estimates wires with per-layer values fitted to the sign-off's extraction of run route-tracks
+(``scripts/rc_correlation.tcl``, 45,891 signal nets). The platform's values put wire capacitance 4 to 20% low,
+and its Steiner estimate left out the routing detour, so placement estimates read the extraction's 50 worst
+paths 82 ps better than extraction, and 16 ps with the fitted values. The global-route estimate kept a gap of
+53 ps on those paths, because they run on nets routed well beyond their guides, which no per-layer value
+carries. The repair at global route therefore aims at 20 ps of setup slack.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +149,19 @@ tracks again with the pins' offset (42 nm), and global routing keeps M3 and M5 c
 register-file pin column, so that every pin leaves on M4. With both, no marker stood at the pin columns after
 the fifteenth pass, and detailed routing ended at its pass limit of 24 with 146 markers, 128 of them M3 wires
 against the supply via stacks under the M9 straps (runs/route-tracks).
+
+Detailed routing runs until it converges, with the router's own limit of 64 passes.
+
+Repair on the extracted database
+--------------------------------
+
+The routed database is extracted with the platform's rules, which gave the sign-off's slack to 0.1 ps on run
+route-tracks, and slew, setup and hold are repaired against those wires. Placement estimates are set first,
+so that repair estimates the nets that it changes while every other net keeps its extracted wires. The cells
+that were not changed are locked while the new and resized ones are legalised. Every net on a new or resized
+cell, or on a cell within 1 um of one, loses its wires and is routed again, first globally and then in detail.
+With only the changed cells' nets routed again, the router found no access to an untouched neighbour's pin and
+stopped (DRT-1231). A net whose pin still has no access point is routed again as well, at most twice.
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the

@@ -35,6 +35,17 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_utilization 70
 
+# shift mode hold, as after the tree
+unset_case_analysis [get_ports scan_en]
+set ::env(SIGNOFF_MODE) shift
+read_sdc $constraints/eufaula_doa.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 5 -max_utilization 70
+set ::env(SIGNOFF_MODE) func
+read_sdc $constraints/eufaula_doa.sdc
+set_propagated_clock [all_clocks]
+report_corner_slack
+
 # Only new and resized cells are legalised. The rest are locked around the
 # detailed placement and released after it.
 set changed {}
