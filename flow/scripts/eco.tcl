@@ -29,7 +29,9 @@ foreach inst [[block] getInsts] {
 }
 
 # repair
-global_route -start_incremental
+# Global routing is not kept open through the repair: on the routed database
+# of run route-grid, incremental routing stopped inside repair_timing with
+# GRT-0703 (no segment at a pin). Every net is routed globally afterwards.
 repair_design -slew_margin 10 -cap_margin 10
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -max_utilization 70
@@ -115,7 +117,10 @@ dict for {name net} $nets {
   unroute $net
 }
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] cells near them, [dict size $nets] nets routed again"
-global_route -end_incremental
+# the register files' keep-outs are in the database already
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -congestion_iterations 30
 
 # A pin that the router still cannot reach has its net routed again too.
 file mkdir $stage_dir/reports
