@@ -29,15 +29,18 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/route.t
 
 route: $(STAGE_DIR)/5_2_route.odb
 
-# repair on the extracted routed database, with incremental routing
-$(STAGE_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
+# repair on the extracted routed database, then routing again
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/eco.tcl $(COMMON)
 	$(call stage,eco.tcl,5_3_eco)
 
-eco: $(STAGE_DIR)/5_3_eco.odb
+$(STAGE_DIR)/5_4_eco_route.odb: THREADS = $(ROUTE_THREADS)
+$(STAGE_DIR)/5_4_eco_route.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco_route.tcl $(COMMON)
+	$(call stage,eco_route.tcl,5_4_eco_route)
+
+eco: $(STAGE_DIR)/5_4_eco_route.odb
 
 # fill and final database
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
 	$(call stage,finish.tcl,6_finish)
 
 $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v: $(STAGE_DIR)/6_final.odb
