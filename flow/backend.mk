@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG ?= signoff/eufaula_doa.toml
 SIGNOFF_OUT    ?= $(BUILD_DIR)/signoff-full
 SIGNOFF_JOBS   ?= $(THREADS)
+SIGNOFF_ARGS   ?=
 PYTHON         ?= python3
 PYTHON_EXE     ?= python3
 
@@ -94,7 +95,7 @@ grid-drc: $(STAGE_DIR)/2_grid.gds
 # others.
 signoff: $(STAGE_DIR)/6_final.gds $(SYNTH_NETLIST)
 	@failed=0; \
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	for check in fourstate clock-report vt-share utilization slice-check scan-shift; do \
 	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk FINAL_DB=$(STAGE_DIR)/6_final.odb \
 	    STARTING_DB=$(STAGE_DIR)/2_floorplan.odb $$check || failed=1; \
