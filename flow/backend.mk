@@ -31,6 +31,7 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/route.t
 route: $(STAGE_DIR)/5_2_route.odb
 
 # repair on the extracted routed database, then routing again
+$(STAGE_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/eco.tcl $(COMMON)
 	$(call stage,eco.tcl,5_3_eco)
 
