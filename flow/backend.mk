@@ -39,10 +39,14 @@ $(STAGE_DIR)/5_4_eco_route.odb: THREADS = $(ROUTE_THREADS)
 $(STAGE_DIR)/5_4_eco_route.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco_route.tcl $(COMMON)
 	$(call stage,eco_route.tcl,5_4_eco_route)
 
-eco: $(STAGE_DIR)/5_4_eco_route.odb
+# flavour swaps on the routed block, which keep every wire
+$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON)
+	$(call stage,eco_vt.tcl,5_5_eco_vt)
+
+eco: $(STAGE_DIR)/5_5_eco_vt.odb
 
 # fill and final database
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_5_eco_vt.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
 	$(call stage,finish.tcl,6_finish)
 
 $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v: $(STAGE_DIR)/6_final.odb

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-read_db $stage_dir/5_4_eco_route.odb
+read_db $stage_dir/5_5_eco_vt.odb
 
 # row fill
 # Fillers only, since the kit's decaps carry M1 inside the cell, and placed

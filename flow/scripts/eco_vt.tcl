@@ -1,0 +1,110 @@
+source [file dirname [info script]]/common.tcl
+read_db $stage_dir/5_4_eco_route.odb
+set_parasitics
+apply_dont_use
+set ::clock_tree_built 1
+read_sdc $constraints/eufaula_doa.sdc
+set_propagated_clock [all_clocks]
+
+# The global router must be open while cells are swapped, because its
+# callback on a swapped cell crashed without it (signal 11 in addDirtyNet).
+global_route -start_incremental
+
+# extracted wires
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/5_5_eco_vt_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_dir/5_5_eco_vt_input.spef
+}
+report_corner_slack
+
+# A cell swapped for another flavour of the same size keeps its outline and
+# pins, so the routed wires stay as they are. Routing the block again after
+# the repair above moved the worst paths by 50 to 70 ps.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -max_passes 10
+report_corner_slack
+
+proc flavour_of {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem]} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$stem$flavour]
+  return [expr {[llength $cell] ? [get_full_name [lindex $cell 0]] : ""}]
+}
+
+proc report_lines {command} {
+  sta::redirect_string_begin
+  eval $command
+  return [split [sta::redirect_string_end] "\n"]
+}
+
+proc driver_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $drivers]} {
+    return ""
+  }
+  return [[sta::sta_to_db_pin [lindex $drivers 0]] getInst]
+}
+
+# slew
+# The driver of every net over the slew limit goes to SLVT.
+set swapped 0
+foreach line [report_lines {report_check_types -max_slew -violators}] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set inst [driver_of $pin_name]
+  if {$inst eq "" || ![string match *_L [[$inst getMaster] getName]] && ![string match *_R [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cell [flavour_of $inst SL]
+  if {$cell ne ""} {
+    replace_cell [$inst getName] [lindex [split $cell /] end]
+    incr swapped
+  }
+}
+puts "eco: $swapped slew drivers to SLVT"
+report_check_types -max_slew -violators
+
+# hold at FF
+# The last cell before each endpoint under its hold limit goes to RVT where
+# the endpoint keeps 30 ps of setup slack.
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped 0
+  foreach line [report_lines {report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -format end}] {
+    if {![regexp {^(\S+)\s.*\s-[0-9.]+\s+\(VIOLATED\)} $line -> endpoint]} {
+      continue
+    }
+    set pin [get_pins -quiet $endpoint]
+    if {![llength $pin] || [get_property $pin slack_max] < 30} {
+      continue
+    }
+    set inst [driver_of $endpoint]
+    if {$inst eq "" || [string match *_R [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cell [flavour_of $inst R]
+    if {$cell ne ""} {
+      replace_cell [$inst getName] [lindex [split $cell /] end]
+      incr swapped
+    }
+  }
+  puts "eco: hold round $round, $swapped cells to RVT"
+  if {!$swapped} {
+    break
+  }
+}
+report_corner_slack
+
+write_stage 5_5_eco_vt
