@@ -24,6 +24,141 @@ so a change restarts the flow at the stage that it touches.
      - ``flow/scripts/route.tcl``
      - ``5_2_route.odb``
    * - Repair on the extracted database
+     - ``flow/scripts/eco.tcl``
+     - ``5_3_eco.odb``
+   * - Detailed route after repair
+     - ``flow/scripts/eco_route.tcl``
+     - ``5_4_eco_route.odb``
+   * - Flavour swaps on the routed block
+     - ``flow/scripts/eco_vt.tcl``
+     - ``5_5_eco_vt.odb``
+   * - Fill and final database
+     - ``flow/scripts/finish.tcl``
+     - ``6_1_fill.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``
+   * - GDS
+     - ``flow/backend.mk``
+     - ``6_final.gds``
+
+The make targets are ``cts``, ``route``, ``eco``, ``final``, ``gds`` and ``signoff``. Detailed routing and the
+repair after it run on 14 threads and the other stages on ``THREADS`` (8 by default), since a stage repeats
+exactly only at the thread count it was recorded with. ``make grid-drc`` streams the floorplan's grid alone,
+with the memories, tap and end cells, and gives it to the sign-off's deck (runs/grid-stacks). ``make signoff`` builds every stage
+that is out of date, runs the sign-off configuration into ``build/signoff-full`` and then the checks of
+``scripts/checks.mk`` on the final database. All of them run before the verdict, and any failure fails the target.
+
+Clock tree
+----------
+
+The tree has three parts: a trunk from the ``clk`` pin to the core centre, an H-tree from the centre to 16 taps,
+and leaf trees that the tree builder makes below the taps. Trunk and H-tree are placed by the script on
+BUFx16f (SLVT), and the leaf trees use BUFx4, BUFx8 and BUFx12f (SLVT).
+
+The trunk runs about 195 um from the pin to the centre. Its first buffer stands at the pin, because the port's
+driver (a BUFx4) cannot drive a long wire within the 60 ps slew limit. The others divide the way into steps of
+about 65 um. Shorter steps of 45 um cost a buffer delay each and put the taps at 230 ps, too late for the
+350 ps insertion limit.
+
+The H-tree splits four times, in x by a quarter of the core width, in y by a quarter of its height, and again by
+an eighth of each. The 16 taps then stand at the centres of a 4 x 4 grid over the core, and every path from
+the centre has the same length. The third level has no buffers, so each second-level buffer drives four taps
+over 32 um and 16 um branches. This takes one buffer delay off every sink. A buffer that would fall on a memory
+or its keep-out is moved south of the memory row, which shortens a few branches in the north-west by a few
+ps of tap spread.
+
+Every register and clock gate is assigned to its nearest tap. The registers of one gate under one tap are cut
+into strips of at most 96 across the longer side of their box, and the gate is copied once for every strip,
+with the enables of the original. The tree builder gives up to about 100 registers two levels of buffers and
+more of them three, which clocked the larger groups 30 to 40 ps later. This gives 166 gates, each of them an
+ICGx4 (SLVT) at 0.35 of the way from its tap to the centre of its registers. Placed at the centre, the gates
+loaded the tap nets with enough wire to reach 72 ps of slew, and halfway, tap 6 with 18 gate copies still reached
+61.4 ps at SS. At 0.35 the worst clock pin reads 60.0 ps at SS with placement parasitics (run route-keepout), and routed, tap
+6, whose BUFx16f drove 18 gate copies and a free-clock buffer, reached 64.1 ps (run route-tracks). The
+registers on the free clock hang on a BUFx4 at their tap for each strip, which stands in for the delay of a
+gate.
+
+Once the leaf trees are built and legalised, a tap net with more than 12 loads, or more than 200 um from its
+buffer to its loads in all, is cut into strips across the longer side of its box, and each strip gets a twin of
+the tap buffer at the same spot. The reach is taken on the final placement, because gate copies placed in the
+pockets under the register files end 20 to 35 um up the channels between them. The tree builder is given the gated nets and the
+free-clock nets only, so that it does not buffer the trunk again.
+
+The tree builder balances each net on its own, so a gate copy with a few registers still ends ahead of the
+others. After the tree is built, every branch whose mean arrival at SS lies more than 10 ps before the mean
+over all registers gets a BUFx4 behind its gate, and this is repeated until no branch does (three rounds on
+the current placement).
+
+The memory clock pins (rclk and wclk on each register file, clk on each RAM) are taken off the gated nets before
+the tree is built. Afterwards each memory gets a copy of its unit gate halfway from the nearest tap to the
+memory's south end, and each clock pin a BUFx8 of its own in the channel beside it. A copy that arrives more
+than 10 ps before the registers' mean would get delay buffers like the branches above. The memories are kept off
+the tree builder because it builds a separate tree for macros and clocks them well before the registers.
+
+Each buffer that the script adds drives a net of its own name with ``_out`` appended, because a net and a cell
+of one name cannot both be read from the Verilog netlist.
+
+The trunk and H-tree nets carry the rule ``clock_trunk``, at twice the width and spacing of M6 and M7 (0.064 um
+each). Every clock net above the leaves is routed on M6 and M7.
+
+Repair
+------
+
+After the tree, ``::clock_tree_built`` is set and the constraints are read again, so the port budgets count
+from the mean arrival at the built tree. Clock wires are estimated with M5's resistance and capacitance, since
+the platform's clock default (51 ohm/um) lies far above the layers that the tree uses.
+
+Every stage estimates wires with per-layer values fitted to the sign-off's extraction of run route-tracks
+(``scripts/rc_correlation.tcl``, 45,891 signal nets). The platform's values put wire capacitance 4 to 20% low,
+and its Steiner estimate left out the routing detour, so placement estimates read the extraction's 50 worst
+paths 82 ps better than extraction, and 16 ps with the fitted values. The global-route estimate kept a gap of
+53 ps on those paths, because they run on nets routed well beyond their guides, which no per-layer value
+carries. The repair at global route therefore aims at 20 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setting
+   * - Electrical repair
+     - 10% slew and capacitance margin
+   * - Setup, at SS
+     - no margin, 3 passes, utilization at most 70%
+   * - Hold, at FF
+     - 10 ps margin
+   * - Shift mode
+     - electrical repair and hold repair with 10 ps margin
+
+In ``func`` the scan enable is held at 0 by case analysis. This hides its fanout of about 12,000 pins from
+electrical repair and removes every scan path from hold repair, so both are repaired once more with the
+``shift`` constraints. With the scan enable unbuffered, global routing had not ended after ten minutes. Once it
+was buffered, it took 68 s.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, with M1 used for pins only. M8 and M9 carry the supply mesh alone. Global
+routing derates M2 to M7 by 25%. After the first global route, the stage repairs slew, capacitance, setup and
+hold on the router's estimate, and routes each repair again incrementally. The technology LEF has no antenna
+rules, so no diodes are inserted and ``check_antennas`` only confirms that none apply. Every row is filled with
+fillers of all three flavours after detailed routing. No decap is placed, because the kit's decaps carry M1
+inside the cell and could land beside a wire's M1 end.
+
+Each memory's signal pins stand in one column, 24 nm wide, on the edge that faces its channel. Where an M5 track
+crossed that column, detailed routing found no path to the pins and stopped (DRT-0255). The floorplan therefore
+places every memory with its column midway between two M5 tracks. The supply pins are M4 stripes across the
+memory, so the grid's vias stay on them.
+
+The pins themselves lie at 60 nm plus a multiple of 48 nm from the memory's origin, which left them 30 nm off
+the platform's M4 tracks. M4 allows on-grid wires only, so the router reached each pin by a via from M5 or M3,
+and the vias of neighbouring register-file pins, 0.144 um apart, broke the end-of-line rules against each other
+(1,368 of 1,871 markers at the nineteenth pass in runs/route-channels). The floorplan therefore lays the M4
+tracks again with the pins' offset (42 nm), and global routing keeps M3 and M5 clear for 1 um beside each
+register-file pin column, so that every pin leaves on M4. With both, no marker stood at the pin columns after
+the fifteenth pass, and detailed routing ended at its pass limit of 24 with 146 markers, 128 of them M3 wires
+against the supply via stacks under the M9 straps (runs/route-tracks).
+
+Detailed routing runs until it converges, with the router's own limit of 64 passes.
+
+Repair on the extracted database
 --------------------------------
 
 The routed database is extracted with the platform's rules, which gave the sign-off's slack to 0.1 ps on run
@@ -32,12 +167,18 @@ with 10 ps in both modes. Placement estimates are set first, so that repair esti
 while every other net keeps its extracted wires. The cells that were not changed are locked while the new and
 resized ones are legalised. Every signal wire is then removed, the block is routed globally again, and a
 stage of its own routes it in detail from those guides (``flow/scripts/eco_route.tcl``, ``5_4_eco_route.odb``).
-The margins cover the change of the wires that this brings.
 
 Routing only the nets of the changed cells failed three ways. On run route-tracks, detailed routing stopped on
 an untouched neighbour's pin (DRT-1231). On run route-grid, incremental global routing stopped inside the setup
 repair (GRT-0703, no segment at a pin), and with the changed nets routed globally after the repair, detailed
 routing broke the connectivity of 13,108 nets whose guides missed a pin.
+
+The block routed again still moved its worst paths by 50 to 70 ps (run route-grid: +15.0 ps before, -55.4 ps
+after), so the last repair changes only the cells' flavours, which keep their outlines and pins and leave every
+wire in place. Setup repair at SS may swap flavours only (``-sequence vt_swap -match_cell_footprint``), the
+driver of each net over the slew limit goes to SLVT, and the last cell before each hold miss at FF goes to RVT
+where its endpoint keeps 30 ps of setup slack. The global router is opened for this stage only because its
+callback on a swapped cell crashed without it (signal 11 in ``addDirtyNet``).
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the
