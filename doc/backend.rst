@@ -178,7 +178,10 @@ after), so the last repair changes only the cells' flavours, which keep their ou
 wire in place. Setup repair at SS may swap flavours only (``-sequence vt_swap -match_cell_footprint``), the
 driver of each net over the slew limit goes to SLVT, and the last cell before each hold miss at FF goes to RVT
 where its endpoint keeps 30 ps of setup slack. The global router is opened for this stage only because its
-callback on a swapped cell crashed without it (signal 11 in ``addDirtyNet``).
+callback on a swapped cell crashed without it (signal 11 in ``addDirtyNet``). The stage reads a SPEF that a
+session of its own extracts from the routed database (``flow/scripts/extract.tcl``), because extraction drops
+the router's patches from the database in memory, and a database written after it left 161 nets open in the
+GDS of run route-grid.
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the

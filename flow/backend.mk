@@ -39,8 +39,11 @@ $(STAGE_DIR)/5_4_eco_route.odb: THREADS = $(ROUTE_THREADS)
 $(STAGE_DIR)/5_4_eco_route.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco_route.tcl $(COMMON)
 	$(call stage,eco_route.tcl,5_4_eco_route)
 
+$(STAGE_DIR)/5_4_eco_route.spef: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/extract.tcl $(COMMON)
+	$(call stage,extract.tcl,5_4_extract)
+
 # flavour swaps on the routed block, which keep every wire
-$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON)
+$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_4_eco_route.odb $(STAGE_DIR)/5_4_eco_route.spef $(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON)
 	$(call stage,eco_vt.tcl,5_5_eco_vt)
 
 eco: $(STAGE_DIR)/5_5_eco_vt.odb

@@ -11,12 +11,12 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 
 # extracted wires
+# The SPEF comes from a session of its own, because extraction here would
+# drop the router's patches from the database that this stage writes (161
+# nets open in the GDS of run route-grid).
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/5_5_eco_vt_input.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/5_5_eco_vt_input.spef
+  read_spef -corner $corner $stage_dir/5_4_eco_route.spef
 }
 report_corner_slack
 
@@ -78,26 +78,55 @@ puts "eco: $swapped slew drivers to SLVT"
 report_check_types -max_slew -violators
 
 # hold at FF
-# The last cell before each endpoint under its hold limit goes to RVT where
-# the endpoint keeps 30 ps of setup slack.
+# On each path under its hold limit, the last cell that is not RVT goes to
+# RVT where the endpoint keeps 30 ps of setup slack. The paths are read as
+# text, because querying a pin after taking the paths as objects crashed the
+# timer (signal 11 in PathExpanded).
 for {set round 1} {$round <= 3} {incr round} {
-  set swapped 0
-  foreach line [report_lines {report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -format end}] {
-    if {![regexp {^(\S+)\s.*\s-[0-9.]+\s+\(VIOLATED\)} $line -> endpoint]} {
-      continue
+  set candidates {}
+  set text [join [report_lines {report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 200 -endpoint_path_count 1}] "\n"]
+  foreach block [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    set cells {}
+    set endpoint ""
+    foreach line [split $block "\n"] {
+      if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst pin master]} {
+        lappend cells [list $inst $master]
+        set endpoint $inst/$pin
+      }
+      if {[string match *data\ arrival\ time* $line]} {
+        break
+      }
     }
-    set pin [get_pins -quiet $endpoint]
+    lappend candidates [list $endpoint [lrange $cells 0 end-1]]
+  }
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint cells
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet $endpoint]
+    }
     if {![llength $pin] || [get_property $pin slack_max] < 30} {
       continue
     }
-    set inst [driver_of $endpoint]
-    if {$inst eq "" || [string match *_R [[$inst getMaster] getName]]} {
-      continue
-    }
-    set cell [flavour_of $inst R]
-    if {$cell ne ""} {
-      replace_cell [$inst getName] [lindex [split $cell /] end]
-      incr swapped
+    foreach cell [lreverse $cells] {
+      lassign $cell name master
+      if {![regexp {_ASAP7_75t_(L|SL)$} $master]} {
+        continue
+      }
+      set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        set inst [[block] findInst $name]
+      }
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set target [flavour_of $inst R]
+      if {$target ne ""} {
+        replace_cell [$inst getName] [lindex [split $target /] end]
+        incr swapped
+      }
+      break
     }
   }
   puts "eco: hold round $round, $swapped cells to RVT"
