@@ -225,3 +225,48 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 146
      - 14,652
      - route-tracks
+   * - grid-stacks
+     - floorplan grid alone, deck
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - –
+     - grid-stacks
+   * - place-grid
+     - placement with tie cells and fitted estimates
+     - +15
+     - 0
+     - +18
+     - –
+     - –
+     - –
+     - route-grid
+   * - grt-grid
+     - global route with repair
+     - +19
+     - 0
+     - +32
+     - 0
+     - –
+     - –
+     - route-grid
+   * - route-grid
+     - sign-off on the GDS after repair, second route and flavour swaps
+     - +8
+     - 0
+     - +2
+     - 0
+     - 0 (router), 161 opens
+     - –
+     - route-grid
+   * - route-grid-fix
+     - partial sign-off, patches kept, hold swaps
+     - +8
+     - 0
+     - +4
+     - 0
+     - 161 opens
+     - –
+     - route-grid

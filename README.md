@@ -7,34 +7,35 @@ makes it real symmetric by the unitary forward-backward transform, diagonalizes 
 with a CORDIC angle unit, and scans 128 angle bins for up to four spectrum minima, which leave on a 64-bit
 AXI4-Stream output. It is one flat block on ASAP7 at 1.066 GHz, with ten SRAM macros.
 
-![Routed layout, M3 to M7](runs/route-tracks.png)
+![Routed layout, M3 to M7](runs/route-grid.png)
 
-The design is not signed off. A routed GDS exists, and the first whole sign-off run on it gave SIGNOFF FAIL
-with 23 checks passed and five failed (slack, electrical, routing, drc, lvs); each miss stands in
-signoff/pending. The figures below name the run that gave each; runs/index.rst has the table of runs and a
-record of each.
+The design is not signed off. The last whole sign-off run (run route-grid, commit bfb0398) met setup and hold
+at every corner in both modes, slew, the clocks, IR drop and power, and failed LVS, parasitics and DRC: 161 nets
+are open after the second detailed route, and the GDS of that run had lost the router's patches. A stage fix
+(commit c82ace3, run route-grid-fix, partial sign-off) restored the patches and kept timing, and the 161 open
+nets remain. Each open item stands in signoff/pending. runs/index.rst has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period, func | 938 ps | 938 ps constrained | every run |
-| Setup WNS at SS, signed off | ≥ 0 | −72.0 ps, 328 endpoints, TNS −7.243 ns (missed) | route-tracks, sign-off |
-| Hold, every corner and mode | ≥ 0 | +1.9 ps worst | route-tracks, sign-off |
+| Setup WNS at SS, signed off | ≥ 0 | +8.2 ps, func (shift +1,174.8 ps) | route-grid and route-grid-fix, sign-off |
+| Hold, every corner and mode | ≥ 0 | +2.2 ps at FF (+4.0 ps after the hold swaps), +23.0 ps at SS | route-grid, route-grid-fix, sign-off |
 | Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload`, sign-off goals |
-| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized, 111,438 final | route-tracks |
-| Starting utilization | 54% | 53.9% (57.0% final) | route-tracks |
+| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized | route-tracks |
+| Starting utilization | 54% | 53.9% (57% after routing, design area 19,171 um²) | route-grid |
 | Region cells against free area | ≤ 60% each | 59% at most (lag gather) | floorplan check in CI, commit d4ef0c0 |
-| SLVT share | ≤ 32% of cells | 25.5% final | route-tracks |
-| Die and core | 2:1 outline | 261.900 x 130.950 um, core 259.740 x 128.790 um | route-tracks |
-| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 313.5 ps, 35.0 ps (taps within 4.6 ps), extracted | route-tracks |
-| Clock-pin slew | ≤ 60 ps at every corner | 64.1 ps at SS with 7 gate clock pins of tap 6 over (missed), 54.8 ps at TT, 52.3 ps at FF | route-tracks |
-| Port registers from the mean arrival | ≤ 47 ps | +15.2 ps at most | route-tracks |
-| Signal slew | ≤ 320 ps | 40 pins over at SS, worst 1.203 ns on a tie net (missed) | route-tracks, sign-off |
-| Global route | no overflow | no overflow | route-tracks |
-| Detailed route | no violation | 146 markers when stopped at pass 24, 128 of them M3 against supply via stacks (missed) | route-tracks |
-| DRC and LVS | clean | power-grid via arrays break V6, V8 and M7 rules; one supply short at a V8 (missed) | route-tracks, sign-off |
-| Static IR drop per rail | ≤ 3% | 1.11% on VDD, 2.48% on VSS, with 2.0 mW per memory | route-tracks, sign-off |
-| Power | | 78.9 mW at TT on the workload, 43.9 mW of it in the memories (their Liberty power and 2.0 mW each) | route-tracks, sign-off |
-| Slice registers from their sites after routing | ≤ 1 um | 0.000 um | route-tracks |
+| SLVT share | ≤ 32% of cells | 25.5% | route-tracks (not measured on route-grid) |
+| Die and core | die ≤ 34,300 um², width to height 1.99 to 2.01 | 261.900 x 130.950 um (34,296 um², 2.000), core 259.740 x 128.790 um | route-grid |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 332.5 ps, 27.2 ps (26 taps within 3.1 ps), placement parasitics | route-grid, global-route database |
+| Clock-pin slew | ≤ 60 ps at every corner | 54.1 ps at SS, 50.7 ps at TT, 51.3 ps at FF, placement parasitics; not measured routed | route-grid, global-route database |
+| Port registers from the mean arrival | ≤ 47 ps | +9.5 ps at most, placement parasitics | route-grid, global-route database |
+| Signal slew | ≤ 320 ps | no pin over | route-grid, sign-off |
+| Global route | no overflow | no overflow | route-grid |
+| Detailed route | no violation | no marker at pass 27, and at pass 33 after the repair | route-grid |
+| DRC and LVS | clean | grid alone clean; 161 open nets and signal-wire markers (missed) | grid-stacks, route-grid, route-grid-fix |
+| Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | route-grid, sign-off |
+| Power | | 79.1 mW on the workload, as the sign-off's IR analysis reads it | route-grid, sign-off |
+| Mutants | | 27 of 30 caught, the three others shown equivalent | verif-function |
 
 ## RTL freeze
 
@@ -52,10 +53,10 @@ the stages after placement and doc/integration.rst what chip integration needs.
 The test command is `make ci`, which CI calls through `.ci/run`. It runs the model's self-checks, the sign-off
 command on the design description, the bench and its mutants, the flow through global placement with its
 failure checks, the early sign-off on the placed database, and the floorplan and scan check. `make signoff`
-rebuilds every stage and runs the whole sign-off with the project's own scripts. Its stages and the sign-off
-ran to the end once (runs/route-tracks), with detailed routing stopped at its limit of pass 24
-(`ROUTE_ITERATIONS` in flow/backend.mk). The tree and global route of that run used 8 threads and detailed
-routing 14, where `make signoff` uses `THREADS` (6 unless given).
+rebuilds every stage and runs the whole sign-off with the project's own scripts. Detailed routing and the
+repair on the routed database run on 14 threads and every other stage on 8 (`THREADS`), the counts of the
+recorded runs. `make grid-drc` gives the power grid alone to the sign-off's deck, and `make handoff` writes the
+hand-off views and loads each back.
 
 ## Tools
 
