@@ -200,7 +200,8 @@ Run route-grid-fix took the same routed database through the corrected stage (co
 session of its own, hold swaps read from the report text) and a partial sign-off (``--only
 parasitics,slack,electrical,clocks,lvs``): the GDS now holds every wire of the database, setup at SS stays at
 +8.2 ps, hold at FF is +4.0 ps after 4 swaps to RVT, and the 161 open nets remain, so they come from the second
-detailed route. Their cause was not traced before the session ended.
+detailed route. Such a net (``_083289_``, four pins within 2 um) carries no wire at all in the final DEF, so
+the router left it unrouted without a marker. The cause was not traced before the session ended.
 
 Not done
 --------
