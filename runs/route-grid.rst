@@ -187,13 +187,18 @@ slew, clocks, IR drop and power, and failed LVS, parasitics and DRC::
     FAIL  parasitics   0 of 3 items passed
     OPEN  drc          2 of 9 items passed
             V1.M2.EN.2 23390, M3.S.6 2051, M2.S.6 366, V1.S.3 10, M6.W.3 10, M7.W.3 2
+    OPEN  routing      4 of 25 items passed
+            opens 161, Min_Area M2 26435, M3 1498, M4 1812, M5 866, M6 71, Corner_Spacing M2 1072, M3 8210,
+            M4 1921, M5 487, M6 17, M7 9, end-of-line and spacing 35
     PASS  ir           VDD 1.26 %, VSS 1.39 % (17.4 mV and 2.48 % on VSS in route-tracks)
     PASS  clocks, power, electrical, corners, equiv, gatesim, crossings, mutants, coverage, bench
 
 The electrical and slack checks failed only because their pending rows had nothing left under them. The
 22 missing wires were the router's patches: the flavour-swap stage wrote its database after an extraction,
-which drops them. The V1 enclosure and corner-spacing markers lie where those patches belonged, so they are
-likely the same cause, which was not checked again. The M6.W.3 and M7.W.3 markers sit on the clock trunk, whose
+which drops them. The router's patches are what meets minimum area and V1 enclosure, so the minimum-area,
+V1 enclosure and corner-spacing markers of the routing and drc checks are likely the same cause, which was not
+checked again. The run's figures were written to runs/signoff.csv (``--record``): cell area 14,757.9 um², power
+79.07 mW at TT, wire length 729,832 um. The M6.W.3 and M7.W.3 markers sit on the clock trunk, whose
 double-width rule (0.064 um) is an even multiple of the layers' width.
 
 Run route-grid-fix took the same routed database through the corrected stage (commit c82ace3, the SPEF from a

@@ -10,7 +10,7 @@ AXI4-Stream output. It is one flat block on ASAP7 at 1.066 GHz, with ten SRAM ma
 ![Routed layout, M3 to M7](runs/route-grid.png)
 
 The design is not signed off. The last whole sign-off run (run route-grid, commit bfb0398) met setup and hold
-at every corner in both modes, slew, the clocks, IR drop and power, and failed LVS, parasitics and DRC: 161 nets
+at every corner in both modes, slew, the clocks, IR drop and power, and failed LVS, parasitics, routing and DRC: 161 nets
 are open after the second detailed route, and the GDS of that run had lost the router's patches. A stage fix
 (commit c82ace3, run route-grid-fix, partial sign-off) restored the patches and kept timing, and the 161 open
 nets remain. Each open item stands in signoff/pending. runs/index.rst has the table of runs and a record of each.
@@ -34,7 +34,7 @@ nets remain. Each open item stands in signoff/pending. runs/index.rst has the ta
 | Detailed route | no violation | no marker at pass 27, and at pass 33 after the repair | route-grid |
 | DRC and LVS | clean | grid alone clean; 161 open nets and signal-wire markers (missed) | grid-stacks, route-grid, route-grid-fix |
 | Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | route-grid, sign-off |
-| Power | | 79.1 mW on the workload, as the sign-off's IR analysis reads it | route-grid, sign-off |
+| Power | | 79.07 mW at TT on the workload | route-grid, sign-off |
 | Mutants | | 27 of 30 caught, the three others shown equivalent | verif-function |
 
 ## RTL freeze
