@@ -22,19 +22,20 @@ nets remain. Each open item stands in signoff/pending. runs/index.rst has the ta
 | Hold, every corner and mode | ≥ 0 | +2.2 ps at FF (+4.0 ps after the hold swaps), +23.0 ps at SS | route-grid, route-grid-fix, sign-off |
 | Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload`, sign-off goals |
 | Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized | route-tracks |
-| Starting utilization | 54% | 53.9% (57% after routing, design area 19,171 um²) | route-grid |
+| Starting utilization | 54% | 53.9% (57.3% final with taps) | route-grid |
 | Region cells against free area | ≤ 60% each | 59% at most (lag gather) | floorplan check in CI, commit d4ef0c0 |
-| SLVT share | ≤ 32% of cells | 25.5% | route-tracks (not measured on route-grid) |
+| SLVT share | ≤ 32% of cells | 25.5% of 112,256 cells | route-grid |
 | Die and core | die ≤ 34,300 um², width to height 1.99 to 2.01 | 261.900 x 130.950 um (34,296 um², 2.000), core 259.740 x 128.790 um | route-grid |
-| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 332.5 ps, 27.2 ps (26 taps within 3.1 ps), placement parasitics | route-grid, global-route database |
-| Clock-pin slew | ≤ 60 ps at every corner | 54.1 ps at SS, 50.7 ps at TT, 51.3 ps at FF, placement parasitics; not measured routed | route-grid, global-route database |
-| Port registers from the mean arrival | ≤ 47 ps | +9.5 ps at most, placement parasitics | route-grid, global-route database |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 307.1 ps, 35.6 ps (26 taps within 10.4 ps), extracted | route-grid, clock report |
+| Clock-pin slew | ≤ 60 ps at every corner | 54.5 ps at SS, 51.4 ps at TT, 52.4 ps at FF, extracted, both modes | route-grid, clock report |
+| Port registers from the mean arrival | ≤ 47 ps | −14.3 ps at most, extracted | route-grid, clock report |
 | Signal slew | ≤ 320 ps | no pin over | route-grid, sign-off |
 | Global route | no overflow | no overflow | route-grid |
 | Detailed route | no violation | no marker at pass 27, and at pass 33 after the repair | route-grid |
 | DRC and LVS | clean | grid alone clean; 161 open nets and signal-wire markers (missed) | grid-stacks, route-grid, route-grid-fix |
 | Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | route-grid, sign-off |
 | Power | | 79.07 mW at TT on the workload | route-grid, sign-off |
+| Slice registers from their sites after routing | ≤ 1 um | 0.000 um | route-grid |
 | Mutants | | 27 of 30 caught, the three others shown equivalent | verif-function |
 
 ## RTL freeze
