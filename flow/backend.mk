@@ -42,9 +42,13 @@ $(STAGE_DIR)/5_4_eco_route.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco
 $(STAGE_DIR)/5_4_eco_route.spef: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/extract.tcl $(COMMON)
 	$(call stage,extract.tcl,5_4_extract)
 
-# flavour swaps on the routed block, which keep every wire
-$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_4_eco_route.odb $(STAGE_DIR)/5_4_eco_route.spef $(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON)
+# flavour swaps on the routed block: chosen in one session, applied to the
+# routed database in another, which keeps every wire
+$(STAGE_DIR)/5_5_eco_vt_swaps.txt: $(STAGE_DIR)/5_4_eco_route.odb $(STAGE_DIR)/5_4_eco_route.spef $(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON)
 	$(call stage,eco_vt.tcl,5_5_eco_vt)
+
+$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_5_eco_vt_swaps.txt $(FLOW_DIR)/scripts/eco_vt_apply.tcl $(COMMON)
+	$(call stage,eco_vt_apply.tcl,5_5_eco_vt_apply)
 
 eco: $(STAGE_DIR)/5_5_eco_vt.odb
 
@@ -52,7 +56,11 @@ eco: $(STAGE_DIR)/5_5_eco_vt.odb
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_5_eco_vt.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
 	$(call stage,finish.tcl,6_finish)
 
+# finish.tcl writes these beside the database. The recipe makes Make read
+# their dates again, since without one it kept the old dates and left the GDS
+# of an earlier database in place.
 $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v: $(STAGE_DIR)/6_final.odb
+	@test -f $@
 
 final: $(STAGE_DIR)/6_final.odb
 

@@ -301,11 +301,14 @@ foreach gate $unit_gates {
 puts "cts: [llength $free_sinks] free flops and [llength $unit_gates] unit gates under [llength $taps] taps, $gate_count gates after cloning"
 
 # trunk routing rule
+# Three times the minimum width: the deck forbids an even multiple of the
+# minimum width on M6 and M7 (M6.W.3 and M7.W.3 marked the double-width
+# trunk of run route-grid 10 and 2 times).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M6 M7} {
-  lappend widths $layer [expr {2 * [microns [[$tech findLayer $layer] getWidth]]}]
+  lappend widths $layer [expr {3 * [microns [[$tech findLayer $layer] getWidth]]}]
   lappend spacings $layer [expr {2 * [microns [[$tech findLayer $layer] getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

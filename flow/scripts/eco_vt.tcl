@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 read_sdc $constraints/eufaula_doa.sdc
 set_propagated_clock [all_clocks]
 
+# masters before the swaps, to list the swaps at the end
+set masters_before [dict create]
+foreach inst [[block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # The global router must be open while cells are swapped, because its
 # callback on a swapped cell crashed without it (signal 11 in addDirtyNet).
 global_route -start_incremental
@@ -136,4 +142,29 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_corner_slack
 
-write_stage 5_5_eco_vt
+# The swaps are written as a list and applied to the routed database in a
+# session of its own (eco_vt_apply.tcl). This session's database is not
+# written: the open global router took the wires off every net of a swapped
+# cell, which left 161 nets without any wire in run route-grid-fix.
+set swaps {}
+set count 0
+foreach inst [[block] getInsts] {
+  incr count
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "eco_vt: instance $name was added, but this stage may only swap flavours"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters_before $name]} {
+    lappend swaps [list $name $master]
+  }
+}
+if {$count != [dict size $masters_before]} {
+  error "eco_vt: [expr {[dict size $masters_before] - $count}] instances were removed"
+}
+set out [open $stage_dir/5_5_eco_vt_swaps.txt w]
+foreach swap $swaps {
+  puts $out $swap
+}
+close $out
+puts "eco: [llength $swaps] cells swapped in all"
