@@ -29,8 +29,14 @@ so a change restarts the flow at the stage that it touches.
    * - Detailed route after repair
      - ``flow/scripts/eco_route.tcl``
      - ``5_4_eco_route.odb``
-   * - Flavour swaps on the routed block
+   * - Extraction of the routed block
+     - ``flow/scripts/extract.tcl``
+     - ``5_4_eco_route.spef``
+   * - Flavour swaps chosen on the extracted block
      - ``flow/scripts/eco_vt.tcl``
+     - ``5_5_eco_vt_swaps.txt``
+   * - Flavour swaps applied to the routed database
+     - ``flow/scripts/eco_vt_apply.tcl``
      - ``5_5_eco_vt.odb``
    * - Fill and final database
      - ``flow/scripts/finish.tcl``
@@ -96,8 +102,9 @@ the tree builder because it builds a separate tree for macros and clocks them we
 Each buffer that the script adds drives a net of its own name with ``_out`` appended, because a net and a cell
 of one name cannot both be read from the Verilog netlist.
 
-The trunk and H-tree nets carry the rule ``clock_trunk``, at twice the width and spacing of M6 and M7 (0.064 um
-each). Every clock net above the leaves is routed on M6 and M7.
+The trunk and H-tree nets carry the rule ``clock_trunk``, at three times the width of M6 and M7 (0.096 um) and
+twice their spacing (0.064 um). The width is an odd multiple of the layers' width, since the deck marks an even
+multiple (M6.W.3 and M7.W.3: 12 markers on the double-width trunk of run route-grid). Every clock net above the leaves is routed on M6 and M7.
 
 Repair
 ------
@@ -177,11 +184,17 @@ The block routed again still moved its worst paths by 50 to 70 ps (run route-gri
 after), so the last repair changes only the cells' flavours, which keep their outlines and pins and leave every
 wire in place. Setup repair at SS may swap flavours only (``-sequence vt_swap -match_cell_footprint``), the
 driver of each net over the slew limit goes to SLVT, and the last cell before each hold miss at FF goes to RVT
-where its endpoint keeps 30 ps of setup slack. The global router is opened for this stage only because its
+where its endpoint keeps 30 ps of setup slack. The global router is opened while the swaps are chosen, because its
 callback on a swapped cell crashed without it (signal 11 in ``addDirtyNet``). The stage reads a SPEF that a
 session of its own extracts from the routed database (``flow/scripts/extract.tcl``), because extraction drops
-the router's patches from the database in memory, and a database written after it left 161 nets open in the
-GDS of run route-grid.
+the router's patches from the database in memory (22 wires missing from the GDS of run route-grid).
+
+The stage does not write its database. When the repair updates the open global router, the router takes the
+wire off every net of a swapped cell (60 swaps left 161 nets without wire in run route-grid-fix). The stage
+writes its swaps as a list, and ``flow/scripts/eco_vt_apply.tcl`` applies the list to the routed database in a
+session with no timer or router, so every wire stays as the second detailed route left it. That stage stops on
+a swap that changes a cell's outline or pin shapes (``tests/cases/eco_vt_swap_resize.txt``) and on any net of
+two or more pins without wire (runs/route-grid, run route-grid-keep).
 
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the

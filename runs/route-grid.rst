@@ -221,11 +221,54 @@ parasitics,slack,electrical,clocks,lvs``): the GDS now holds every wire of the d
 detailed route. Such a net (``_083289_``, four pins within 2 um) carries no wire at all in the final DEF, so
 the router left it unrouted without a marker. The cause was not traced before the session ended.
 
+Run route-grid-keep: the open nets traced
+------------------------------------------
+
+The reading above, that the 161 nets came from the second detailed route, was wrong. A probe of the databases of
+route-grid-fix counted the signal nets of two or more pins that have no wire: none in the first detailed route
+(5_2), none in the second (5_4), and 161 in the flavour-swap database (5_5). ``_083289_`` has its wire in 5_4
+and none in 5_5; its pin ``_191827_/A1`` belongs to a cell that the stage swapped from RVT to SLVT. Four probes
+on 5_4 swapped that one cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swap
+     - Wire of ``_083289_`` after it
+   * - ``swapMaster`` of the database, no timer or router open
+     - kept
+   * - ``replace_cell`` with placement estimates
+     - kept
+   * - ``replace_cell`` with the global router open (``global_route -start_incremental``)
+     - kept until the router updates its dirty nets; ``global_route -end_incremental`` removes it
+
+The stage's repair updates the global router after its moves, which takes the wire off every net of a swapped
+cell: 60 swaps, 161 nets. The stage now chooses the swaps as before and writes them as a list, and
+``eco_vt_apply.tcl`` applies that list to the routed database in a session with no timer or router (commit
+a2f4cb1). It stops on a swap that changes a cell's outline or pin shapes, and on any net of two or more pins
+left without wire. Both stops were seen to fail once: on the final database of route-grid-fix with no swap,
+``eco_vt_apply: 161 nets have no wire``; and on ``tests/cases/eco_vt_swap_resize.txt`` (an INVx1 to INVx2),
+``INVx2_ASAP7_75t_SL does not share the footprint and pins of INVx1_ASAP7_75t_SL``.
+
+Run route-grid-keep took the 5_4 database and SPEF of route-grid-fix through the new stages (60 swaps, the
+same list as before, 0 nets without wire) and gave its GDS to ``signoff run --only lvs,parasitics,routing``,
+and the GDS of route-grid-fix to ``--only drc,routing``::
+
+    lvs          7 of 8 items passed   (the only miss: the pending row has nothing left under it)
+    parasitics   3 of 4 items passed   (the same)
+    routing      6 of 7 items passed   (the same)
+    drc          3 of 5 items passed   (route-grid-fix GDS)
+            fail rule/M6.W.3: 10 ... fail rule/M7.W.3: 2
+    routing      5 of 6 items passed   (route-grid-fix GDS: the 161 opens only)
+
+So the minimum-area, corner-spacing, V1 enclosure and M2/M3 spacing markers of route-grid came from the lost
+patches, as supposed, and the deck now marks only the clock trunk's double width, which commit a2f4cb1 sets
+to three times the layers' width (0.096 um). The deck was not run on the route-grid-keep GDS, which differs
+from that of route-grid-fix by the wires of the 161 nets and the 60 swapped cells.
+
 Not done
 --------
 
-* The 161 open nets of the second detailed route. The first detailed route of this run was not given to the
-  sign-off, so it is not known whether it had them too.
-* The clock trunk's non-default rule needs a width that is an odd multiple of the layers' width.
+* The clock trunk's new width is not in this run: it needs the tree and every later stage again.
 * ``make handoff`` and the integration notes were not rebuilt from this run; their figures are those of
   route-tracks.
