@@ -136,5 +136,65 @@ bench runs are those of the verification document, and the flow runs are recorde
      - The ``s_axis_tready`` and ``m_axis_tvalid`` flops are on the free clock.
      - Bench run ``+test=reset_entry`` (``s_axis_tvalid`` and ``m_axis_tready`` rising in each cycle around reset entry)
 
+Closure of the routed block found the following, each of which changed the implementation. The RTL did not
+change. The runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Every memory pin stood 30 nm off the M4 tracks, so the router reached each one by a via, which left
+       1,368 markers at the register-file columns.
+     - serious
+     - The M4 tracks are laid again through the memory pins, and global route keeps M3 and M5 clear for 1 um
+       beside each register-file pin column.
+     - Detailed routing of runs route-tracks and later, and the sign-off's routing check
+   * - C2
+     - The power grid's via stacks broke the deck's V6 and V8 spacing, V8 width and M7 maximum width, and 2,520
+       stack pads of one net stood inside the other net's M8 straps, which shorted VDD to VSS. A 17.7 um
+       cantilever past the last VSS strap took VSS to 2.48% drop.
+     - serious
+     - Five-cut stacks at a 116 nm pitch, 0.4 um M8 straps centred on rails of their own net, and a VDD and VSS
+       pair at the east edge.
+     - ``make grid-drc`` (runs/grid-stacks), and the sign-off's drc, lvs and ir checks
+   * - C3
+     - One TIEHIx1 drove 268 pins, with 1.203 ns of slew.
+     - serious
+     - Each tie load gets a tie cell beside it at placement repair.
+     - The sign-off's electrical check (slew at every corner)
+   * - C4
+     - Placement estimates read the worst paths 82 ps better than extraction, so repair before routing left
+       -72.0 ps at SS.
+     - serious
+     - Per-layer resistance and capacitance fitted to the extraction (``scripts/rc_correlation.tcl``), global-route
+       repair with 20 ps of margin, repair on the extracted routed block and flavour swaps after the last route.
+     - The sign-off's slack check
+   * - C5
+     - Seven gate clock pins of tap 6 were over the 60 ps clock slew limit at SS (64.1 ps).
+     - moderate
+     - Taps with more than 12 loads or 200 um of reach drive their loads through twin buffers.
+     - ``make clock-report`` at every corner and mode in ``make signoff``
+   * - C6
+     - The repair stages on the routed block lost wires: a database written after extraction missed the
+       router's patches (22 wires), and the open global router took the wires off every net of a swapped cell
+       (161 open nets).
+     - serious
+     - Extraction runs in a session of its own, and the flavour swaps are applied to the routed database in a
+       session with no timer or router, which stops on any net without wire.
+     - The sign-off's lvs, parasitics and routing checks, and the stop of ``flow/scripts/eco_vt_apply.tcl``
+       (runs/route-grid)
+   * - C7
+     - The clock trunk's rule at twice the width of M6 and M7 broke the deck's rule against even multiples of
+       the minimum width (12 markers).
+     - moderate
+     - The rule is three times the layers' width.
+     - The sign-off's drc check
+
 The requirement's array description (two transmitters, four receivers, one overlap, lags 0 to 17) fits no
 geometry, so the design reads the map as data and does not depend on it.
