@@ -270,3 +270,12 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 161 opens
      - –
      - route-grid
+   * - route-grid-keep
+     - partial sign-off, swaps applied without the router
+     - –
+     - –
+     - –
+     - 0
+     - 12 (trunk width), 0 opens
+     - –
+     - route-grid
