@@ -5,9 +5,8 @@ Eufaula-DOA is delivered as one hard block for the radar processor's top level. 
 integration needs to place, connect, clock, power and time it. The ports and their protocol are given in the
 interface document (Eufaula-DOA interface), and the design in the specification (Eufaula-DOA specification).
 
-The block is not signed off yet. The figures in this note come from run route-tracks, the last routed run, whose
-whole sign-off ended in SIGNOFF FAIL with five checks failed (slack, electrical, routing, drc and lvs). Every
-figure will be replaced from the final run.
+The figures in this note come from run route-trunk, the signed-off run, and its views from that run's final
+database.
 
 Views
 -----
@@ -60,7 +59,7 @@ and ``tests/cases/handoff_truncated.lef``, the abstract cut off in the middle of
 
    make handoff-check HANDOFF_DIR=/path/to/views HANDOFF_LEF=$PWD/tests/cases/handoff_truncated.lef
 
-.. list-table:: Read-back of the views, ``scripts/handoff_check.py`` on run route-tracks
+.. list-table:: Read-back of the views, ``scripts/handoff_check.py`` on run route-trunk
    :header-rows: 1
    :widths: 20 8 72
 
@@ -69,16 +68,16 @@ and ``tests/cases/handoff_truncated.lef``, the abstract cut off in the middle of
      - Findings
    * - netlist
      - pass
-     - 111448 instances, 10 memories. 348 ports. No warning or error.
+     - 112333 instances, 10 memories. 348 ports. No warning or error.
    * - lef
      - pass
-     - Class BLOCK. 348 signal pins on their edges, M4 or M6, 0 misplaced, 0 ports without a pin. VDD has 20 shapes on M9. VSS has 20 shapes on M9. Obstructions on M1 to M9, outline 261.900 x 130.950 um. No warning or error.
+     - Class BLOCK. 348 signal pins on their edges, M4 or M6, 0 misplaced, 0 ports without a pin. VDD has 21 shapes on M9. VSS has 21 shapes on M9. Obstructions on M1 to M9, outline 261.900 x 130.950 um. No warning or error.
    * - timing func
      - pass
-     - 0 loaded nets without parasitics (933 drivers with no load), 0 partly annotated. Clock period 938.0 ps, worst setup slack -72.0 ps, worst hold slack 29.0 ps. No warning or error.
+     - 0 loaded nets without parasitics (933 drivers with no load), 0 partly annotated. Clock period 938.0 ps, worst setup slack 5.1 ps, worst hold slack 31.3 ps. No warning or error.
    * - timing shift
      - pass
-     - 0 loaded nets without parasitics (933 drivers with no load), 0 partly annotated. Clock period 10000.0 ps, worst setup slack 1031.8 ps, worst hold slack 29.0 ps. No warning or error.
+     - 0 loaded nets without parasitics (933 drivers with no load), 0 partly annotated. Clock period 10000.0 ps, worst setup slack 1327.4 ps, worst hold slack 27.7 ps. No warning or error.
    * - model SS
      - pass
      - 72 outputs and 271 inputs with arcs, 0 without. No warning or error.
@@ -87,14 +86,14 @@ and ``tests/cases/handoff_truncated.lef``, the abstract cut off in the middle of
      - 72 outputs and 271 inputs with arcs, 0 without. No warning or error.
    * - model SS and FF
      - pass
-     - Latest clock to output 374.0 ps at FF against 620.8 ps at SS.
+     - Latest clock to output 373.2 ps at FF against 607.4 ps at SS.
    * - gds
      - pass
-     - Top cells eufaula_doa. Extent 0.000 0.000 to 261.900 130.950 um, outline 261.900 x 130.950 um. Memories 3 fakeram7_256x32, 4 fakeregfile_128x64, 3 fakeram_256x64 as references. 196 standard cell types placed, 1876426 references.
+     - Top cells eufaula_doa. Extent 0.000 0.000 to 261.900 130.950 um, outline 261.900 x 130.950 um. Memories 3 fakeram7_256x32, 4 fakeregfile_128x64, 3 fakeram_256x64 as references. 196 standard cell types placed, 1860854 references.
 
-The netlist of run route-tracks is identical to the sign-off's own netlist, and its SPEF to the sign-off's
+The netlist of run route-trunk is identical to the sign-off's own netlist, and its SPEF to the sign-off's
 extraction at SS except for the date line. Read back with the func SDC, they give the sign-off's worst slack at
-SS (−72.0 ps setup and +29.0 ps hold).
+SS (+5.1 ps setup and +31.3 ps hold).
 
 GDS
 ~~~
@@ -127,7 +126,7 @@ gives as clock tree paths at ``clk``, so the top level must time the block with 
 they are tied to zero. VDD and VSS appear in the views as input pins without arcs. Whether OpenSTA folds the
 block's clock uncertainty into the check arcs was not checked.
 
-.. list-table:: Timing views, read back in OpenSTA, run route-tracks (ps, estimate)
+.. list-table:: Timing views, read back in OpenSTA, run route-trunk (ps, estimate)
    :header-rows: 1
    :widths: 10 22 22 18 18
 
@@ -137,15 +136,15 @@ block's clock uncertainty into the check arcs was not checked.
      - Largest input setup
      - Largest input hold
    * - SS
-     - 241.9 to 289.4
-     - 361.4 to 620.8
-     - 91.4
-     - 186.1
+     - 244.3 to 284.7
+     - 366.9 to 607.4
+     - 87.3
+     - 181.9
    * - FF
-     - 168.1 to 201.0
-     - 236.3 to 374.0
-     - -1.7
-     - 148.2
+     - 173.2 to 203.1
+     - 242.0 to 373.2
+     - -13.9
+     - 146.7
 
 The figures are those of the read-back, with the clock propagated, 0 ps of delay at every port and no load on
 the outputs.
@@ -155,7 +154,7 @@ Flat SDC
 
 Each mode's SDC is the block's constraints written out flat by OpenSTA with the tree built. Times are in ps and
 capacitances in fF. The port budgets count from the clock pin of the register nearest the mean arrival, which
-the SDC names (``u_scan.eigenvector[13]$_SDFFE_PP0P_/CLK`` in run route-tracks), so the SDCs serve the block's
+the SDC names (``u_scan.eigenvector[187]$_SDFFE_PP0P_/CLK`` in run route-trunk), so the SDCs serve the block's
 own netlist and SPEF, for example in flat timing of the chip, and not the timing views.
 
 Placement and pins
@@ -167,7 +166,7 @@ stream, ``rst_n`` and the scan ports are on the east edge, and ``clk`` is the no
 SoC's clock spine ends. The ten SRAM macros stand in one row along the north edge. Consecutive pins alternate
 between M4 and M6. Signal routing inside the block uses M1 to M7, and M8 and M9 carry the supply straps.
 
-.. list-table:: Signal pins (generated by ``scripts/pin_table.py`` from the abstract of run route-tracks, locations in um)
+.. list-table:: Signal pins (generated by ``scripts/pin_table.py`` from the abstract of run route-trunk, locations in um)
    :header-rows: 1
    :widths: 22 10 8 24 36
 
@@ -262,7 +261,7 @@ The figures below are those of the project's clock report, with the extracted pa
 Insertion is the latest arrival at a register or memory clock pin after the edge at ``clk``. The mean arrival is
 that over all flops, and the port registers' offset is the largest of the flops on a port path from that mean.
 
-.. list-table:: Clock tree, ``scripts/clock_report.tcl`` on run route-tracks (ps)
+.. list-table:: Clock tree, ``scripts/clock_report.tcl`` on run route-trunk (ps)
    :header-rows: 1
    :widths: 8 8 10 8 9 22 10 14
 
@@ -276,61 +275,60 @@ that over all flops, and the port registers' offset is the largest of the flops 
      - Port registers from the mean
    * - func
      - SS
-     - 313.5
-     - 35.0
-     - 4.6
-     - 64.1 (7 pins over 60)
-     - 270.7
-     - +15.2
+     - 307.9
+     - 27.1
+     - 3.4
+     - 55.8
+     - 271.1
+     - -11.2
    * - func
      - TT
-     - 247.3
-     - 26.1
+     - 247.6
+     - 22.5
      - 4.1
-     - 54.8
-     - 215.3
-     - +12.4
+     - 53.1
+     - 217.6
+     - +9.9
    * - func
      - FF
-     - 215.7
-     - 23.3
-     - 4.1
-     - 52.3
-     - 187.2
-     - +10.8
+     - 217.7
+     - 20.8
+     - 5.0
+     - 54.4
+     - 190.5
+     - +9.6
    * - shift
      - SS
-     - 313.5
-     - 35.0
-     - 4.6
-     - 64.1 (7 pins over 60)
-     - 270.7
-     - +15.2
+     - 307.9
+     - 27.1
+     - 3.4
+     - 55.8
+     - 271.1
+     - -11.2
    * - shift
      - TT
-     - 247.3
-     - 26.1
+     - 247.6
+     - 22.5
      - 4.1
-     - 54.8
-     - 215.3
-     - +12.4
+     - 53.1
+     - 217.6
+     - +9.9
    * - shift
      - FF
-     - 215.7
-     - 23.3
-     - 4.1
-     - 52.3
-     - 187.2
-     - +10.8
+     - 217.7
+     - 20.8
+     - 5.0
+     - 54.4
+     - 190.5
+     - +9.6
 
-At SS, seven clock pins of the clock gates under tap 6 exceed the 60 ps slew limit, the worst at 64.1 ps. This
-is an open item of run route-tracks, which the final run must clear.
+Every clock pin meets the 60 ps slew limit at every corner, the worst at 55.8 ps at SS.
 
 Port budgets
 ------------
 
-The port budgets count from the mean clock arrival at the block's registers (270.7 ps after the edge at ``clk``
-at SS, 215.3 ps at TT and 187.2 ps at FF in run route-tracks). The top level must therefore balance its own
+The port budgets count from the mean clock arrival at the block's registers (271.1 ps after the edge at ``clk``
+at SS, 217.6 ps at TT and 190.5 ps at FF in run route-trunk). The top level must therefore balance its own
 tree so that the registers on the other side of each port are clocked at that mean arrival, taking the block's
 insertion delay into account.
 
@@ -389,7 +387,7 @@ a BUFx4 and a load of at most 5 fF at every pin, with the block's own clock unce
 8 ps for hold. The scan ports get 40% of the period in either mode. ``scan_en`` is held at 0 in the functional
 mode, so its budget applies in shift only.
 
-.. list-table:: Worst slack, sign-off of run route-tracks (ps)
+.. list-table:: Worst slack, sign-off of run route-trunk (ps)
    :header-rows: 1
    :widths: 15 15 20 20
 
@@ -399,32 +397,31 @@ mode, so its budget applies in shift only.
      - Hold
    * - func
      - SS
-     - -72.0
-     - +29.0
+     - +5.1
+     - +31.3
    * - func
      - TT
-     - +142.6
-     - +13.9
+     - +168.6
+     - +16.6
    * - func
      - FF
-     - +222.9
-     - +1.9
+     - +230.8
+     - +5.9
    * - shift
      - SS
-     - +1031.8
-     - +29.0
+     - +1327.4
+     - +27.7
    * - shift
      - TT
-     - +1916.4
-     - +13.9
+     - +2220.4
+     - +16.6
    * - shift
      - FF
-     - +2449.9
-     - +1.9
+     - +2752.0
+     - +5.9
 
-Setup at SS in the functional mode misses by 72.0 ps on 328 of 24,720 endpoints, the worst from the matrix
-build's lag select to its operand factor, which is an open item of run route-tracks. The outputs meet setup at SS
-with 164.1 ps to spare, and hold is met at every corner.
+Setup and hold are met at every corner in both modes. The worst setup path at SS in the functional mode has
+5.1 ps to spare, and the outputs meet setup at SS with 179.0 ps to spare.
 
 Power
 -----
@@ -433,7 +430,7 @@ VDD and VSS are fed at the block's M9 straps, which are its supply pins. The sta
 stay within 3% of the supply with 2.0 mW drawn by each SRAM, and the top level's own drop adds to it. The
 sign-off analysed the drop with ideal supplies on every M9 pin shape, so the top level must feed every strap.
 
-.. list-table:: Supply pins and static IR drop, sign-off of run route-tracks (estimate)
+.. list-table:: Supply pins and static IR drop, sign-off of run route-trunk (estimate)
    :header-rows: 1
    :widths: 8 8 26 18 8 32
 
@@ -445,18 +442,18 @@ sign-off analysed the drop with ideal supplies on every M9 pin shape, so the top
      - Worst instance (um)
    * - VDD
      - M9
-     - 20 straps, 0.8 and 1.6 um wide
-     - 1.11% (7.78 mV)
+     - 21 straps, 0.8 and 1.6 um wide
+     - 1.26% (8.8 mV)
      - 3%
-     - clock_delay_25 at 154.359, 116.37
+     - _192763_ at 240.516, 49.41
    * - VSS
      - M9
-     - 20 straps, 0.8 and 1.6 um wide
-     - 2.48% (17.4 mV)
+     - 21 straps, 0.8 and 1.6 um wide
+     - 1.39% (9.71 mV)
      - 3%
-     - output341 at 260.523, 38.34
+     - clock_memory_10 at 84.51, 127.98
 
-.. list-table:: Power at TT in mode func on the bench run ``+test=workload``, sign-off of run route-tracks (mW, estimate)
+.. list-table:: Power at TT in mode func on the bench run ``+test=workload``, sign-off of run route-trunk (mW, estimate)
    :header-rows: 1
    :widths: 20 40 20
 
@@ -465,31 +462,31 @@ sign-off analysed the drop with ideal supplies on every M9 pin shape, so the top
      - Power
    * - By group
      - Clock network
-     - 10.42
+     - 10.51
    * - By group
      - Registers
-     - 10.44
+     - 10.37
    * - By group
      - Logic
-     - 14.08
+     - 14.30
    * - By group
      - Memories
      - 43.94
    * - By kind
      - Internal
-     - 43.61
+     - 43.87
    * - By kind
      - Switching
-     - 13.55
+     - 13.52
    * - By kind
      - Leakage
-     - 1.72
+     - 1.73
    * - By kind
      - Stated for the memories
      - 20.00
    * - Total
      -
-     - 78.89
+     - 79.13
 
 The activity is that of the bench's workload test without cell delays, so glitch power is left out. The
 memories count with their Liberty power and, on top of it, the 2.0 mW that the sign-off configuration states
@@ -504,7 +501,7 @@ kit's scan flop has only an inverted output, so every flop inverts, and the test
 in polarity along a chain. A chain of odd length therefore inverts from ``scan_in`` to ``scan_out``, and a chain
 of even length does not. The chain order follows placement and is fixed by the netlist.
 
-.. list-table:: Scan chains, ``scripts/scan_chains.tcl`` and ``scripts/scan_shift.sh`` on run route-tracks
+.. list-table:: Scan chains, ``scripts/scan_chains.tcl`` and ``scripts/scan_shift.sh`` on run route-trunk
    :header-rows: 1
    :widths: 36 12 18 34
 
@@ -551,7 +548,7 @@ Bit-slice array
 The lane result registers and the lag accumulators stand in a locked array of one column a bit (Eufaula-DOA
 specification, Bit-slice array). Each lane and accumulator bank is one row of the array.
 
-.. list-table:: Bit-slice registers, ``scripts/slice_table.tcl`` on run route-tracks
+.. list-table:: Bit-slice registers, ``scripts/slice_table.tcl`` on run route-trunk
    :header-rows: 1
    :widths: 30 14 14 20 22
 

@@ -279,3 +279,12 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 12 (trunk width), 0 opens
      - –
      - route-grid
+   * - route-trunk
+     - whole sign-off on the GDS, trunk at three widths, swaps without the router
+     - +5
+     - 0
+     - +6
+     - 0
+     - 0
+     - 14,766
+     - route-trunk

@@ -1,17 +1,17 @@
 name,figure,value
 eufaula_doa,bench_detection_cycles,24566
 eufaula_doa,bench_lanes,2
-eufaula_doa,cell_area_um2,14757.9
+eufaula_doa,cell_area_um2,14766.1
 eufaula_doa,core_area_um2,33451.9
 eufaula_doa,cycles_per_detection_at_3_lanes,16377.3
 eufaula_doa,die_area_um2,34295.8
 eufaula_doa,die_aspect_ratio,2
 eufaula_doa,excepted_endpoints,0
 eufaula_doa,exceptions,1
-eufaula_doa,hold_slack_ns,0.002168
+eufaula_doa,hold_slack_ns,0.005923
 eufaula_doa,period_ns,0.938
-eufaula_doa,power_mw,79.0687
-eufaula_doa,setup_slack_ns,0.008207
+eufaula_doa,power_mw,79.1265
+eufaula_doa,setup_slack_ns,0.005137
 eufaula_doa,synth_cells,105760
 eufaula_doa,timed_endpoints,61708
-eufaula_doa,wire_length_um,729832
+eufaula_doa,wire_length_um,735949

@@ -1,0 +1,120 @@
+Trunk width and flavour swaps without the router
+================================================
+
+This run took the placed database of run route-grid (same synthesis netlist, floorplan and placement, whose
+inputs had not changed) through the tree and every later stage again, with two fixes from commit a2f4cb1: the
+clock trunk's rule at three times the width of M6 and M7 (0.096 um), and the flavour swaps applied to the
+routed database in a session with no timer or router (runs/route-grid, run route-grid-keep). Every stage ran
+at its committed thread count: 8, and 14 for both detailed routes and the repair between them. A first start
+of this run passed ``THREADS=8`` to make, which overrides the 14 threads of the routing stages. It was stopped
+in the first detailed route, and the route was started again without it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS
+     - Setup TNS SS
+     - Hold SS
+     - Hold FF
+     - Design area (um²)
+   * - Tree, after repair
+     - −5.8
+     - −5.8
+     - +28.9
+     - +5.5
+     - 19,132
+   * - Global route, before repair
+     - −39.1
+     - −434
+     - +25.7
+     - +5.3
+     - 19,132
+   * - Global route, after repair
+     - +19.6
+     - 0
+     - +31.7
+     - +10.0
+     - 19,141
+   * - Detailed route, extracted
+     - −56.0
+     - −3,184
+     - +24.3
+     - −12.8
+     - 19,141
+   * - Repair on the extracted wires
+     - +15.1
+     - 0
+     - +31.4
+     - +10.0
+     - –
+   * - Routed again, extracted
+     - −47.8
+     - −224
+     - +31.3
+     - +3.4
+     - –
+   * - Flavour swaps, final extracted (finish stage)
+     - +5.1
+     - 0
+     - +31.3
+     - +3.4
+     - 19,179
+
+Global routing had no overflow and 892,239 um of wire. The first detailed route converged to no marker at pass
+17 (31 min, peak 41.5 GB), and the second at pass 49 (30 min, peak 41.4 GB). The swap stage chose 27 swaps to
+SLVT for setup and 6 for slew, and found no hold path to change, so it applied 33 swaps. Every signal net of two
+or more pins kept its wire.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` (14 jobs) on the database of commit 9fa1be1 ended in SIGNOFF FAIL with 27
+checks passed. The only failing item was the drc check's pending row, which had nothing left under it::
+
+    FAIL  drc          3 of 4 items passed, 988 s
+            fail pending/*: nothing fails under the pending row eufaula_doa:drc: remove the row
+    PASS  lvs          7 of 7 items passed        opens: 0 of 112217 nets open
+    PASS  routing      6 of 6 items passed        opens 0, rules 0 violations, shorts 0
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed      setup/func/SS 0.005137 ns, hold/func/FF 0.005923 ns
+    PASS  electrical   13 of 13 items passed      slew/func/SS worst 0.318 ns (at most 0.32)
+    PASS  clocks       10 of 10 items passed      port_skew/func/SS 0.011174 ns, slew/func/TT 35.186 ps
+    PASS  ir           2 of 2 items passed        VDD 1.2566 %, VSS 1.3864 %
+    PASS  power        3 of 3 items passed        79.13 mW on the run test=workload, mode func, corner TT
+
+The deck ran its 258 rules on 76 of the die's 378 windows and found no marker outside the 22 rules that stock
+blocks break too (49,705 markers in those, not judged). The run's figures were written to runs/signoff.csv:
+cell area 14,766.1 um², wire length 735,949 um, power 79.13 mW. The pending row was removed, and the whole
+sign-off was run again with ``--release`` on the same build (next section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-grid
+     - route-trunk
+   * - Setup WNS at SS, func
+     - +8.2 ps
+     - +5.1 ps
+   * - Hold at FF
+     - +2.2 ps
+     - +5.9 ps
+   * - Open nets (lvs)
+     - 161
+     - 0
+   * - Router's rules on the GDS
+     - 42,433 markers
+     - 0
+   * - Deck markers outside the stock classes
+     - 25,829
+     - 0
+   * - IR drop VDD, VSS
+     - 1.26%, 1.39%
+     - 1.26%, 1.39%
+   * - Power at TT
+     - 79.07 mW
+     - 79.13 mW
