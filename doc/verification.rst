@@ -232,9 +232,15 @@ of them. A mutant that it cannot prove equivalent within its time limit and that
      - 3
      - 15 of 20
      - 1 and 2
+   * - route-trunk (whole sign-off, release)
+     - 27 of 30
+     - 3
+     - 15 of 20
+     - 1 and 2
 
 Run verif-function is the lock, design, bench, coverage and mutants checks of sign-off 1.6d on this revision.
-It draws the same mutants as route-tracks, since the RTL is unchanged. Of the nine survivors of route-tracks,
+It draws the same mutants as route-tracks, since the RTL is unchanged. The whole sign-off of run route-trunk drew them again and left
+the same eight survivors. Of the nine survivors of route-tracks,
 mutant 28 is now caught by ``+test=sources``. The other eight change no output under any input. Five of them
 are proved so by the SymbiYosys runs in ``tb/formal``, and the other three by the arguments below. They stay
 survivors in the sign-off, whose own proof gives up on a design of this size.
@@ -353,7 +359,8 @@ Coverage
 --------
 
 All runs together must reach 90% of the RTL's lines and branches. Run verif-function reached 99.46% of the
-lines (1,478 of 1,486) and 99.09% of the branches (652 of 658), the same as run route-tracks. Sign-off leaves
+lines (1,478 of 1,486) and 99.09% of the branches (652 of 658), the same as runs route-tracks and route-trunk, the
+release. Sign-off leaves
 out 23 points in constant functions. Every point that stays uncovered is unreachable at two lanes with
 ``scan_en`` low.
 

@@ -118,3 +118,41 @@ sign-off was run again with ``--release`` on the same build (next section).
    * - Power at TT
      - 79.07 mW
      - 79.13 mW
+
+Release run
+-----------
+
+With the pending row removed, ``signoff run signoff/eufaula_doa.toml --release`` (10 jobs) on the same build
+gave SIGNOFF PASS. The record check compared its figures with runs/signoff.csv as written by the run above::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS eufaula_doa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks ran in ``make signoff`` on the final database and all passed. The clock report, with
+extracted wires, at SS in the functional mode::
+
+    clock_report func SS: pass: insertion 307.9 ps at u_control.threshold[14]$_SDFFE_PP0P_/CLK (limit 350)
+    clock_report func SS: pass: skew 27.1 ps over 11948 flops and 14 memory clock pins (limit 80)
+    clock_report func SS: pass: 26 taps arrive from 173.1 to 176.5 ps, spread 3.4 ps (limit 15)
+    clock_report func SS: pass: slew 55.8 ps at clock_tap_4/A, worst of 16984 clock pins, 0 over 60 ps
+    clock_report func SS: pass: 349 port registers, worst -11.2 ps from the mean 271.1 ps ..., 0 beyond 47 ps
+
+The worst clock pin read 53.1 ps at TT and 54.4 ps at FF, and the shift mode gave the same figures. SLVT is
+25.5% of 112,323 cells, utilization 53.9% at the start and 57.3% final, 1,644 slice registers are displaced
+0.000 um at most, all eight scan chains shifted with 0 bits wrong (SCAN PASS), and FOURSTATE PASS.
+
+``make handoff`` wrote the views from this database and read each back (HANDOFF PASS, 24 of 24). Its netlist
+is identical to the sign-off's netlist, and its SPEF to the sign-off's SS extraction except for the date line.
+
+Not done
+--------
+
+* The build was not empty. Synthesis, floorplan and placement came from the build of run route-grid, whose
+  inputs have not changed since (the last commit to the RTL, design description, synthesis settings and
+  constraints is 0af251d, before that synthesis). Only the stages from the tree on were rebuilt here.
+* ``make signoff`` itself ended in SIGNOFF FAIL on the stale pending row. The passing verdict is that of the
+  release run on the same build, and the own checks are those of the ``make signoff`` run.
+* The deck ran on 76 of the die's 378 windows, the sign-off's sample. Other windows were not drawn.
