@@ -163,7 +163,8 @@ register-file pin column, so that every pin leaves on M4. With both, no marker s
 the fifteenth pass, and detailed routing ended at its pass limit of 24 with 146 markers, 128 of them M3 wires
 against the supply via stacks under the M9 straps (runs/route-tracks).
 
-Detailed routing runs until it converges, with the router's own limit of 64 passes.
+Detailed routing runs until it converges, with the router's own limit of 64 passes. In run route-trunk the first
+detailed route converged to no marker at pass 17, and the route after the repair at pass 49.
 
 Repair on the extracted database
 --------------------------------

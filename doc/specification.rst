@@ -1279,3 +1279,19 @@ RTL freeze
 The RTL is frozen at the commit that cleared ``m_axis_tlast`` with ``m_axis_tvalid``. From there on the testbench
 must cover 90% of the RTL's lines and branches in every CI run, and a functional change is made as an ECO on the
 frozen design's database, with its RTL change as a patch that the build applies to a copy.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Release
+     - Commit
+     - Contents
+   * - 1.0
+     - this commit
+     - The frozen RTL, the flow that rebuilds the signed-off layout of run route-trunk (setup +5.1 ps at SS, hold
+       +5.9 ps at FF, 79.13 mW at TT), the hand-off views of ``make handoff`` and the documents with that run's
+       figures

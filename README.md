@@ -7,36 +7,56 @@ makes it real symmetric by the unitary forward-backward transform, diagonalizes 
 with a CORDIC angle unit, and scans 128 angle bins for up to four spectrum minima, which leave on a 64-bit
 AXI4-Stream output. It is one flat block on ASAP7 at 1.066 GHz, with ten SRAM macros.
 
-![Routed layout, M3 to M7](runs/route-grid.png)
+![Routed layout, M3 to M7](runs/route-trunk.png)
 
-The design is not signed off. The last whole sign-off run (run route-grid, commit bfb0398) met setup and hold
-at every corner in both modes, slew, the clocks, IR drop and power, and failed LVS, parasitics, routing and DRC: 161 nets
-are open after the second detailed route, and the GDS of that run had lost the router's patches. A stage fix
-(commit c82ace3, run route-grid-fix, partial sign-off) restored the patches and kept timing, and the 161 open
-nets remain. Each open item stands in signoff/pending. runs/index.rst has the table of runs and a record of each.
+The block is signed off at run route-trunk. `make signoff` rebuilt the stages from the clock tree on (commit
+9fa1be1; synthesis and placement came from the build of run route-grid, whose inputs are unchanged) and ran the
+sign-off and every project check. Every project check passed, and the sign-off failed only the drc check's pending row,
+which had nothing left under it. With the row removed, `signoff run --release` on the same build gave SIGNOFF
+PASS, with 29 checks passed and its figures within the record of runs/signoff.csv. signoff/pending is empty.
+runs/route-trunk.rst is the record, and runs/index.rst has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period, func | 938 ps | 938 ps constrained | every run |
-| Setup WNS at SS, signed off | ≥ 0 | +8.2 ps, func (shift +1,174.8 ps) | route-grid and route-grid-fix, sign-off |
-| Hold, every corner and mode | ≥ 0 | +2.2 ps at FF (+4.0 ps after the hold swaps), +23.0 ps at SS | route-grid, route-grid-fix, sign-off |
+| Setup WNS at SS, signed off | ≥ 0 | +5.1 ps, func (shift +1,327.4 ps) | route-trunk, sign-off |
+| Hold, every corner and mode | ≥ 0 | +5.9 ps at FF, +31.3 ps at SS | route-trunk, sign-off |
 | Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload`, sign-off goals |
-| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized | route-tracks |
-| Starting utilization | 54% | 53.9% (57.3% final with taps) | route-grid |
+| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized | route-trunk, sign-off |
+| Starting utilization | 54% | 53.9% (57.3% final with taps) | route-trunk |
 | Region cells against free area | ≤ 60% each | 59% at most (lag gather) | floorplan check in CI, commit d4ef0c0 |
-| SLVT share | ≤ 32% of cells | 25.5% of 112,256 cells | route-grid |
-| Die and core | die ≤ 34,300 um², width to height 1.99 to 2.01 | 261.900 x 130.950 um (34,296 um², 2.000), core 259.740 x 128.790 um | route-grid |
-| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 307.1 ps, 35.6 ps (26 taps within 10.4 ps), extracted | route-grid, clock report |
-| Clock-pin slew | ≤ 60 ps at every corner | 54.5 ps at SS, 51.4 ps at TT, 52.4 ps at FF, extracted, both modes | route-grid, clock report |
-| Port registers from the mean arrival | ≤ 47 ps | −14.3 ps at most, extracted | route-grid, clock report |
-| Signal slew | ≤ 320 ps | no pin over | route-grid, sign-off |
-| Global route | no overflow | no overflow | route-grid |
-| Detailed route | no violation | no marker at pass 27, and at pass 33 after the repair | route-grid |
-| DRC and LVS | clean | grid alone clean; 161 open nets and signal-wire markers (missed) | grid-stacks, route-grid, route-grid-fix |
-| Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | route-grid, sign-off |
-| Power | | 79.07 mW at TT on the workload | route-grid, sign-off |
-| Slice registers from their sites after routing | ≤ 1 um | 0.000 um | route-grid |
-| Mutants | | 27 of 30 caught, the three others shown equivalent | verif-function |
+| SLVT share | ≤ 32% of cells | 25.5% of 112,323 cells | route-trunk |
+| Die and core | die ≤ 34,300 um², width to height 1.99 to 2.01 | 261.900 x 130.950 um (34,296 um², 2.000), core 259.740 x 128.790 um | route-trunk, sign-off goals |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 307.9 ps, 27.1 ps (26 taps within 3.4 ps), extracted | route-trunk, clock report |
+| Clock-pin slew | ≤ 60 ps at every corner | 55.8 ps at SS, 53.1 ps at TT, 54.4 ps at FF, extracted, both modes | route-trunk, clock report |
+| Port registers from the mean arrival | ≤ 47 ps | −11.2 ps at most at SS, extracted | route-trunk, clock report |
+| Signal slew | ≤ 320 ps | 318 ps at most, no pin over | route-trunk, sign-off |
+| Global route | no overflow | no overflow | route-trunk |
+| Detailed route | no violation | no marker at pass 17, and at pass 49 after the repair | route-trunk |
+| DRC and LVS | clean | no marker outside the stock classes on 76 of 378 windows; 0 opens, 0 shorts | route-trunk, sign-off |
+| Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | route-trunk, sign-off |
+| Power | | 79.13 mW at TT on the workload | route-trunk, sign-off |
+| Slice registers from their sites after routing | ≤ 1 um | 0.000 um (1,644 registers) | route-trunk |
+| Mutants | | 27 of 30 caught, the three others shown equivalent | route-trunk, sign-off |
+
+The deck of the sign-off runs on a sample of the die's windows (76 of 378). Figures on paths, power and
+clocks that touch the three memories rest on their typical-only timing views and are estimates.
+
+## Release 1.0
+
+Release 1.0 contains:
+
+- the frozen RTL (0af251d), its testbench, reference model and vectors
+- the flow that rebuilds the layout of run route-trunk, with every stage's thread count pinned
+- the sign-off configuration with the locked limits, an empty pending list and the figures of route-trunk in
+  runs/signoff.csv
+- `make handoff`, which writes the GDS, LEF, SS and FF Liberty, sign-off netlist, SPEF and a flat SDC for each
+  mode, and loads each back (HANDOFF PASS, 24 of 24, on route-trunk)
+- the specification, interface, integration notes, design review and verification documents with the figures of
+  that run
+
+Nothing is open at the release. The deck was run on the sign-off's sample of 76 windows, and three mutants of
+the full draw are equivalent by written argument only (doc/verification.rst).
 
 ## RTL freeze
 
