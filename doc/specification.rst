@@ -1291,7 +1291,7 @@ Releases
      - Commit
      - Contents
    * - 1.0
-     - this commit
+     - 6f99058
      - The frozen RTL, the flow that rebuilds the signed-off layout of run route-trunk (setup +5.1 ps at SS, hold
        +5.9 ps at FF, 79.13 mW at TT), the hand-off views of ``make handoff`` and the documents with that run's
        figures

@@ -44,7 +44,7 @@ clocks that touch the three memories rest on their typical-only timing views and
 
 ## Release 1.0
 
-Release 1.0 contains:
+Release 1.0 is commit 6f99058. It contains:
 
 - the frozen RTL (0af251d), its testbench, reference model and vectors
 - the flow that rebuilds the layout of run route-trunk, with every stage's thread count pinned
