@@ -152,7 +152,11 @@ Not done
 
 * The build was not empty. Synthesis, floorplan and placement came from the build of run route-grid, whose
   inputs have not changed since (the last commit to the RTL, design description, synthesis settings and
-  constraints is 0af251d, before that synthesis). Only the stages from the tree on were rebuilt here.
+  constraints is 0af251d, before that synthesis). Only the stages from the tree on were rebuilt here. A build
+  from an empty folder at commit 951e795 (``make BUILD_DIR=... 3_place.odb``, 6 min 49 s) then gave the same
+  synthesis netlist and byte-identical databases for the floorplan with its grid (``2_floorplan.odb``) and every
+  placement stage up to ``3_place.odb``. The stages after it were not rebuilt from that folder, so a whole
+  ``make signoff`` from a clean checkout has not been run.
 * ``make signoff`` itself ended in SIGNOFF FAIL on the stale pending row. The passing verdict is that of the
   release run on the same build, and the own checks are those of the ``make signoff`` run.
 * The deck ran on 76 of the die's 378 windows, the sign-off's sample. Other windows were not drawn.
