@@ -76,8 +76,10 @@ command on the design description, the bench and its mutants, the flow through g
 failure checks, the early sign-off on the placed database, and the floorplan and scan check. `make signoff`
 rebuilds every stage and runs the whole sign-off with the project's own scripts. Detailed routing and the
 repair on the routed database run on 14 threads and every other stage on 8 (`THREADS`), the counts of the
-recorded runs. `make grid-drc` gives the power grid alone to the sign-off's deck, and `make handoff` writes the
-hand-off views and loads each back.
+recorded runs. A `THREADS=` on the make command line also overrides the routing stages' 14, so it must be left
+out to repeat a recorded run. `make grid-drc` gives the power grid alone to the sign-off's deck, and `make
+handoff` writes the hand-off views and loads each back. Make judges the stages by file dates, so in a checkout
+laid anew over an existing build it rebuilds from synthesis unless the netlist is named with `-o`.
 
 ## Tools
 
