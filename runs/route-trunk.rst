@@ -155,8 +155,11 @@ Not done
   constraints is 0af251d, before that synthesis). Only the stages from the tree on were rebuilt here. A build
   from an empty folder at commit 951e795 (``make BUILD_DIR=... 3_place.odb``, 6 min 49 s) then gave the same
   synthesis netlist and byte-identical databases for the floorplan with its grid (``2_floorplan.odb``) and every
-  placement stage up to ``3_place.odb``. The stages after it were not rebuilt from that folder, so a whole
-  ``make signoff`` from a clean checkout has not been run.
+  placement stage up to ``3_place.odb``. The same folder was then taken on to the first detailed route
+  (``make BUILD_DIR=... 5_2_route.odb``, 40 min 31 s), and the tree, global-route and routed databases
+  (``4_1_cts.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``) were byte-identical to this run's too.
+  The stages after the first detailed route were not rebuilt from that folder, so a whole ``make signoff`` from
+  a clean checkout has not been run.
 * ``make signoff`` itself ended in SIGNOFF FAIL on the stale pending row. The passing verdict is that of the
   release run on the same build, and the own checks are those of the ``make signoff`` run.
 * The deck ran on 76 of the die's 378 windows, the sign-off's sample. Other windows were not drawn.
