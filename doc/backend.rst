@@ -164,7 +164,8 @@ the fifteenth pass, and detailed routing ended at its pass limit of 24 with 146 
 against the supply via stacks under the M9 straps (runs/route-tracks).
 
 Detailed routing runs until it converges, with the router's own limit of 64 passes. In run route-trunk the first
-detailed route converged to no marker at pass 17, and the route after the repair at pass 49.
+detailed route converged to no marker at pass 17, and the route after the repair at pass 49. Run signoff-clean,
+the whole ``make signoff`` from an empty build folder, converged at the same passes with the same databases.
 
 Repair on the extracted database
 --------------------------------

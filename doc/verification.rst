@@ -239,8 +239,8 @@ of them. A mutant that it cannot prove equivalent within its time limit and that
      - 1 and 2
 
 Run verif-function is the lock, design, bench, coverage and mutants checks of sign-off 1.6d on this revision.
-It draws the same mutants as route-tracks, since the RTL is unchanged. The whole sign-off of run route-trunk drew them again and left
-the same eight survivors. Of the nine survivors of route-tracks,
+It draws the same mutants as route-tracks, since the RTL is unchanged. The whole sign-offs of runs route-trunk and signoff-clean drew them
+again, and each left the same eight survivors. Of the nine survivors of route-tracks,
 mutant 28 is now caught by ``+test=sources``. The other eight change no output under any input. Five of them
 are proved so by the SymbiYosys runs in ``tb/formal``, and the other three by the arguments below. They stay
 survivors in the sign-off, whose own proof gives up on a design of this size.

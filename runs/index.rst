@@ -288,3 +288,12 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 0
      - 14,766
      - route-trunk
+   * - signoff-clean
+     - whole ``make signoff`` from a clean checkout and an empty build (commit 6ad3ddd)
+     - +5
+     - 0
+     - +6
+     - 0
+     - 0
+     - 14,766
+     - signoff-clean

@@ -158,8 +158,9 @@ Not done
   placement stage up to ``3_place.odb``. The same folder was then taken on to the first detailed route
   (``make BUILD_DIR=... 5_2_route.odb``, 40 min 31 s), and the tree, global-route and routed databases
   (``4_1_cts.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``) were byte-identical to this run's too.
-  The stages after the first detailed route were not rebuilt from that folder, so a whole ``make signoff`` from
-  a clean checkout has not been run.
+  The stages after the first detailed route were not rebuilt from that folder. The whole ``make signoff`` from a
+  clean checkout was run afterwards as run signoff-clean (commit 6ad3ddd, runs/signoff-clean.rst): it gave
+  SIGNOFF PASS and this run's databases and figures.
 * ``make signoff`` itself ended in SIGNOFF FAIL on the stale pending row. The passing verdict is that of the
   release run on the same build, and the own checks are those of the ``make signoff`` run.
 * The deck ran on 76 of the die's 378 windows, the sign-off's sample. Other windows were not drawn.

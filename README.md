@@ -7,37 +7,41 @@ makes it real symmetric by the unitary forward-backward transform, diagonalizes 
 with a CORDIC angle unit, and scans 128 angle bins for up to four spectrum minima, which leave on a 64-bit
 AXI4-Stream output. It is one flat block on ASAP7 at 1.066 GHz, with ten SRAM macros.
 
-![Routed layout, M3 to M7](runs/route-trunk.png)
+![Routed layout, M3 to M7, of runs route-trunk and signoff-clean](runs/route-trunk.png)
 
-The block is signed off at run route-trunk. `make signoff` rebuilt the stages from the clock tree on (commit
-9fa1be1; synthesis and placement came from the build of run route-grid, whose inputs are unchanged) and ran the
-sign-off and every project check. Every project check passed, and the sign-off failed only the drc check's pending row,
-which had nothing left under it. With the row removed, `signoff run --release` on the same build gave SIGNOFF
-PASS, with 29 checks passed and its figures within the record of runs/signoff.csv. signoff/pending is empty.
-runs/route-trunk.rst is the record, and runs/index.rst has the table of runs.
+The block is signed off at run signoff-clean: one `make signoff` from a clean checkout of commit 6ad3ddd, with
+an empty build folder, built every stage from synthesis to the GDS in 2 h 23 min 48 s and gave SIGNOFF PASS (27
+checks passed), and every project check passed. The lock check had nothing to compare in that run, because the
+clone had no locked copy beside it. `signoff run --release` on the same build, with the locked copy beside it,
+then gave SIGNOFF PASS with 29 checks passed, the lock compared and every figure within the record of
+runs/signoff.csv. The run's final database, DEF and netlist are byte-identical to those of run route-trunk, and
+its GDS and SPEF differ from them only in their dates. signoff/pending is empty. runs/signoff-clean.rst is the
+record, and runs/index.rst has the table of runs.
+
+The figures below are from run signoff-clean (commit 6ad3ddd) unless the Run column names another source.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period, func | 938 ps | 938 ps constrained | every run |
-| Setup WNS at SS, signed off | ≥ 0 | +5.1 ps, func (shift +1,327.4 ps) | route-trunk, sign-off |
-| Hold, every corner and mode | ≥ 0 | +5.9 ps at FF, +31.3 ps at SS | route-trunk, sign-off |
+| Setup WNS at SS, signed off | ≥ 0 | +5.1 ps, func (shift +1,327.4 ps) | signoff-clean, sign-off |
+| Hold, every corner and mode | ≥ 0 | +5.9 ps at FF, +31.3 ps at SS | signoff-clean, sign-off |
 | Detection interval × LANES / 3 | ≤ 21,000 cycles | 16,377 (24,566 cycles at two lanes) | bench `+test=workload`, sign-off goals |
-| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized | route-trunk, sign-off |
-| Starting utilization | 54% | 53.9% (57.3% final with taps) | route-trunk |
-| Region cells against free area | ≤ 60% each | 59% at most (lag gather) | floorplan check in CI, commit d4ef0c0 |
-| SLVT share | ≤ 32% of cells | 25.5% of 112,323 cells | route-trunk |
-| Die and core | die ≤ 34,300 um², width to height 1.99 to 2.01 | 261.900 x 130.950 um (34,296 um², 2.000), core 259.740 x 128.790 um | route-trunk, sign-off goals |
-| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 307.9 ps, 27.1 ps (26 taps within 3.4 ps), extracted | route-trunk, clock report |
-| Clock-pin slew | ≤ 60 ps at every corner | 55.8 ps at SS, 53.1 ps at TT, 54.4 ps at FF, extracted, both modes | route-trunk, clock report |
-| Port registers from the mean arrival | ≤ 47 ps | −11.2 ps at most at SS, extracted | route-trunk, clock report |
-| Signal slew | ≤ 320 ps | 318 ps at most, no pin over | route-trunk, sign-off |
-| Global route | no overflow | no overflow | route-trunk |
-| Detailed route | no violation | no marker at pass 17, and at pass 49 after the repair | route-trunk |
-| DRC and LVS | clean | no marker outside the stock classes on 76 of 378 windows; 0 opens, 0 shorts | route-trunk, sign-off |
-| Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | route-trunk, sign-off |
-| Power | | 79.13 mW at TT on the workload | route-trunk, sign-off |
-| Slice registers from their sites after routing | ≤ 1 um | 0.000 um (1,644 registers) | route-trunk |
-| Mutants | | 27 of 30 caught, the three others shown equivalent | route-trunk, sign-off |
+| Cells | about 50,000 planned, at most 150,000 | 105,760 synthesized | signoff-clean, sign-off |
+| Starting utilization | 54% | 53.9% (57.3% final with taps) | signoff-clean |
+| Region cells against free area | ≤ 60% each | 59% at most (lag gather) | signoff-clean, `make check-floorplan` on its build |
+| SLVT share | ≤ 32% of cells | 25.5% of 112,323 cells | signoff-clean |
+| Die and core | die ≤ 34,300 um², width to height 1.99 to 2.01 | 261.900 x 130.950 um (34,296 um², 2.000), core 259.740 x 128.790 um | signoff-clean, sign-off goals |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 307.9 ps, 27.1 ps (26 taps within 3.4 ps), extracted | signoff-clean, clock report |
+| Clock-pin slew | ≤ 60 ps at every corner | 55.8 ps at SS, 53.1 ps at TT, 54.4 ps at FF, extracted, both modes | signoff-clean, clock report |
+| Port registers from the mean arrival | ≤ 47 ps | −11.2 ps at most at SS, extracted | signoff-clean, clock report |
+| Signal slew | ≤ 320 ps | 318 ps at most, no pin over | signoff-clean, sign-off |
+| Global route | no overflow | no overflow | signoff-clean |
+| Detailed route | no violation | no marker at pass 17, and at pass 49 after the repair | signoff-clean |
+| DRC and LVS | clean | no marker outside the stock classes on 76 of 378 windows; 0 opens, 0 shorts | signoff-clean, sign-off |
+| Static IR drop per rail | ≤ 3% | 1.26% on VDD, 1.39% on VSS, with 2.0 mW per memory | signoff-clean, sign-off |
+| Power | | 79.13 mW at TT on the workload | signoff-clean, sign-off |
+| Slice registers from their sites after routing | ≤ 1 um | 0.000 um (1,644 registers) | signoff-clean |
+| Mutants | | 27 of 30 caught; of the three others, one proved equivalent and two equivalent by written argument | signoff-clean, sign-off |
 
 The deck of the sign-off runs on a sample of the die's windows (76 of 378). Figures on paths, power and
 clocks that touch the three memories rest on their typical-only timing views and are estimates.
@@ -55,7 +59,9 @@ Release 1.0 is commit 6f99058. It contains:
 - the specification, interface, integration notes, design review and verification documents with the figures of
   that run
 
-Nothing is open at the release. The deck was run on the sign-off's sample of 76 windows, and three mutants of
+The release's RTL, flow and sign-off configuration are unchanged at commit 6ad3ddd, which differs from it in
+three documents only, and one `make signoff` from a clean checkout of that commit gave SIGNOFF PASS with the
+figures of route-trunk (run signoff-clean). Nothing is open at the release. The deck was run on the sign-off's sample of 76 windows, and three mutants of
 the full draw are equivalent by written argument only (doc/verification.rst).
 
 ## RTL freeze
