@@ -5,6 +5,7 @@ JOBS           ?= 8
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci vectors model-check unit function bench early signoff
 
