@@ -221,7 +221,7 @@ one beat has the valid bit low and zero in its bin, depth and eigenvalue fields.
    * - 12 to 10
      - Source count *K*
    * - 15 to 13
-     - Zero
+     - Detection number, bits 6 to 4 (zero in release 1.0)
    * - 31 to 16
      - Spectrum depth at the bin, two's complement
    * - 47 to 32
@@ -233,7 +233,10 @@ one beat has the valid bit low and zero in its bin, depth and eigenvalue fields.
    * - 59 to 56
      - Dropped-packet count
    * - 63 to 60
-     - Detection number, counted over accepted detections from 0 after reset, modulo 16
+     - Detection number, bits 3 to 0
+
+The detection number is counted over accepted detections from 0 after reset, modulo 128. Release 1.0 counted
+it modulo 16 in bits 63 to 60 alone.
 
 The eigenvalue field *L* stands for *L* · 2\ :sup:`e − 50` of full-scale power, and the depth field is the
 spectrum value in units of 2\ :sup:`−15` of the steering table's squared norm. The specification defines both.

@@ -830,26 +830,41 @@ memories.
 
    * - Gate
      - Enabled by, besides ``reset``
+     - Idle, with the gate closed
    * - Ingest
      - Ingest ``busy`` and the covariance's snapshot reads
+     - No beat in the input register, no snapshot or table write under way and no snapshot read
    * - Covariance
      - Covariance work and lag map writes
+     - From the fall of its ``busy`` to its next start, with no lag map write
    * - Lag gather
      - Covariance work
+     - While the covariance is idle
    * - Lane
      - Covariance, jacobi and scan work
+     - While the covariance, jacobi and the scan are idle
    * - Matrix build
      - Matrix build work
+     - From the fall of its ``busy`` to its next start
    * - Jacobi
      - Matrix build, jacobi and scan work
+     - While matrix build, jacobi and the scan are idle, so no memory write or row read is under way
    * - CORDIC
      - Jacobi work and CORDIC ``busy``
+     - While jacobi is idle and no angle is in the CORDIC pipeline
    * - Source select
      - Source select work
+     - From the fall of its ``busy`` to its next start
    * - Scan
      - Scan work and steering writes
+     - From the fall of its ``busy`` to its next start, with no steering write pending
    * - Result
      - Result work
+     - From the acceptance of a detection's last beat to the next start
+
+Work is the start pulse and ``busy`` of the unit. Seen from the ports, the whole engine is idle when every
+accepted detection has given its last result beat, no packet is open on the input stream, ``scan_en`` is low,
+and for 16 cycles neither stream has made a transfer and ``rst_n`` has been high. Every gate is then closed.
 
 Reset
 -----

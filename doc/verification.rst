@@ -412,3 +412,117 @@ Checks that are not made
   RTL.
 - Only the default lane count is run, because the bench does not override parameters.
 - Table contents after power-up are undefined, so every run writes the tables before its first detection.
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1, which widens the detection number to seven bits (Eufaula-DOA interface, Result beats). Its
+testbench is the one above with the ECO's patch applied to the copy that ``make eco-source`` writes into
+``build/eco1/source``. It reads the vectors in ``tests/cases/eco1`` and compares all 64 bits of every result beat
+and ``m_axis_tlast``, as before. In those vectors only ``workload`` passes detection 15, so bit 13 is set in the
+beats of detections 16 and 17 and bits 14 and 15 stay low. ``make eco-function`` runs the lock, design, bench,
+coverage and mutants checks of sign-off on the copy with ``signoff/eufaula_doa-eco1.toml``, and ``make eco-unit``
+runs the wrap harness below. Run eco1-function is one ``make eco-function JOBS=6`` with sign-off 1.6d, and the
+figures of this section come from it unless another run is named.
+
+Clock gates
+~~~~~~~~~~~
+
+The testbench derives from the ports alone a window in which the whole engine is idle, as the specification
+defines it (Eufaula-DOA specification, Control sequencing). It counts a detection when a snapshot packet of 32
+beats is taken and clears it with the last result beat, and it opens the window when no detection is
+outstanding, no packet is open, ``scan_en`` is low and 16 cycles have passed without a transfer on either stream
+and with ``rst_n`` high. A reset clears the count. In every cycle of the window, every unit clock gate must have
+its ``ENA`` low at the rising edge.
+
+Every unit gate is one ICGx1 instance. The check sits in a model of that kit cell (``tb/models`` of the copy),
+which gives the cell's Liberty function and shares the package ``clock_gate_check`` with the testbench. The
+configuration names it under ``[sim]``, so the sign-off uses it in the RTL runs, in the mutant netlists and in the
+synthesized netlist, where the cell stays an instance. A checker bound to the cell from the testbench would be
+simpler, but the design check refuses a ``bind`` in the bench as reaching inside the design (``bench/inside``),
+and the configuration's ``[sim]`` entry is meant for delay lines, oscillators and own cells. The model therefore
+replaces the kit's own model of ICGx1 in every simulation of sign-off, and the gate-level runs report it as a
+project model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Fails with
+   * - A gate has ``ENA`` high at an edge in the window
+     - ``a clock gate is enabled while the engine is idle``, with the gate named
+   * - The run spent fewer than 500 cycles in the window
+     - ``the engine was idle for only N cycles``
+   * - A run that starts from zeros has no gate model
+     - ``no clock gate model is in the design``
+
+Runs that start from random states or from all ones (``+verilator+rand+reset``) are exempt from the last rule,
+because the gates of the final netlist are ICGx4 cells, which the gate-level runs simulate from Liberty without
+the check. Every run ends with 1,000 cycles of drain, so it has at least 984 cycles in the window, and
+``reset_entry`` adds short windows after its eight idle resets. In run eco1-function each of the eleven runs
+checked 10 gates, over 984 cycles (1,257 in ``reset_entry``, 1,020 and 1,025 in the two ``resets`` runs).
+
+Each rule was seen to fail once, on ``+test=lag31`` in a Verilator build of the testbench. With
+``tests/cases/clock_gate_unbound.sv``, the cell's function without the check, compiled in place of the model, the
+run ends with ``ERROR edge 101282: no clock gate model is in the design, so the clock gates were not checked``
+and ``BENCH FAIL``. With the 16 cycles raised to 600 in a scratch copy of the testbench, it ends with ``the engine
+was idle for only 400 cycles``. The rule on an open gate fails on mutants 11, 95 and 111 below.
+
+The gate-level runs were made once, as run eco1-gateprobe2, with a scratch copy of the configuration that took the
+synthesized netlist of release 1.1 (``make eco-synth``) and, since no routed block of release 1.1 existed, the
+final netlist of release 1.0. On the synthesized netlist all 44 runs (eleven runs from four starts) passed with
+10 gates checked. On the final netlist every run passed with no gate checked, except ``+test=workload``, which
+fails at detection 16 because that netlist still has zeros in bits 15 to 13.
+
+Detection number wrap
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/number_tb.sv`` holds the whole block of the copy and offers 130 snapshot packets of zero samples,
+with the array configuration cycling through 0 to 3. Each detection then finds no source and gives one beat, and
+the harness compares every beat with the beat expected for its index *n*: bits 63 to 60 hold *n* mod 16, bits 15
+to 13 hold (*n* mod 128) / 16, bits 55 to 54 hold *n* mod 4, and every other bit is zero. The number therefore
+passes 127 and wraps to 0 and 1 at detections 128 and 129. ``make eco-unit`` printed ``PASS number 130
+detections, the last numbered 1 after the wrap at 128`` in 53.5 s, of which 15.8 s were the Verilator build with
+``-j 4`` and 33.8 s the simulation of about 3.2 million cycles. With ``DOA_RELEASE=1.0`` the harness runs on the RTL of
+release 1.0 and fails with ``FAIL number 112 errors in 130 of 130 detections``, at every detection from 16 to 127.
+
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Run eco1-function
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Check
+     - Caught
+     - Equivalent or set aside
+     - Survivors
+     - Release 1.0 (route-trunk)
+   * - All modules
+     - 28 of 30
+     - 3 proved
+     - 15, 18
+     - 27 of 30
+   * - Control logic
+     - 16 of 20
+     - 1 proved, 1 set aside
+     - 92, 96, 98, 107
+     - 15 of 20
+
+The draw is that of release 1.0, because the ECO changes no expression that it drew. Three verdicts changed, all
+through the clock gate check. Mutant 11 is caught by ``+test=lag31``, the shortest run, at the end of its drain.
+Mutant 111 is caught by ``+test=reset_entry``, whose windows after its idle resets fall inside the stale matrix
+build that the mutant starts at each reset. Mutant 95, which holds ingest ``busy`` high and was set aside in
+release 1.0, is caught by ``+test=lag31``, so the control draw ends at mutant 111 instead of 112. Mutant 15 still
+survives, because it changes no clock enable, and the argument above still holds for it. The other survivors
+are those of release 1.0, proved equivalent by the runs in ``tb/formal``, and there is no new one. Coverage in
+run eco1-function is 99.46% of the lines (1,479 of 1,487) and 99.09% of the branches (654 of 660), with the same
+uncovered points as release 1.0.
+
+Not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Bits 14 and 15 of a result beat rise only in the wrap harness, because no testbench case passes detection 31.
+- The gates of the final netlist are not checked for idle, as said above.
+- The gate-level runs were not made on a final netlist of release 1.1.

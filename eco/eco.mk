@@ -3,7 +3,7 @@
 ECO_NAME     = eco1
 ECO_DIR      = $(BUILD_DIR)/$(ECO_NAME)
 ECO_SOURCE   = $(ECO_DIR)/source
-ECO_PATCHES  = $(PROJECT_ROOT)/eco/detection_number.patch
+ECO_PATCHES  = $(PROJECT_ROOT)/eco/detection_number.patch $(PROJECT_ROOT)/eco/bench.patch
 ECO_DESIGN   = $(PROJECT_ROOT)/eco/design.json
 
 # changed copy of the RTL and the bench
@@ -37,4 +37,92 @@ $(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(ECO_DESIGN) $(FLOW_DIR)/config.mk $(CONSTRA
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-.PHONY: eco-source eco-synth
+# function sign-off of the changed RTL, and the wrap of the number at 128
+ECO_CONFIG = signoff/eufaula_doa-eco1.toml
+
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-eco1-function
+
+eco-unit: eco-source
+	tests/unit/run.sh number
+
+.PHONY: eco-source eco-synth eco-function eco-unit
+
+# cones of the new registers on release 1.0's netlist
+ECO_STAGES  = $(ECO_DIR)/flow
+ECO_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach memory,fakeram7_256x32 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+
+$(ECO_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(STAGE_DIR)/6_final.v $(PROJECT_ROOT)/eco/cones.py
+	$(PYTHON) $(PROJECT_ROOT)/eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  --layout $(STAGE_DIR)/6_final.v --lef $(ECO_LEFS) --out $@
+
+# ECO stages on the routed database of release 1.0, eight threads each
+ECO_THREADS = 8
+ECO_ENV     = env FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) STAGE_DIR=$(ECO_STAGES) \
+	DONT_USE_CELLS="$(DONT_USE)" ECO_START=$(STAGE_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl
+ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+
+# $(call eco_stage,script,log[,settings])
+define eco_stage
+	@mkdir -p $(ECO_STAGES)/logs
+	cd $(PROJECT_ROOT) && $(ECO_ENV) $(3) $(ECO_OPENROAD) eco/$(1) 2>&1 | tee $(ECO_STAGES)/logs/$(2).log; \
+	test $${PIPESTATUS[0]} -eq 0
+endef
+
+# netlist edits, placement and global routing of the changed nets
+$(ECO_STAGES)/1_edit.odb: $(STAGE_DIR)/6_final.odb $(ECO_DIR)/cones.tcl $(PROJECT_ROOT)/eco/edit.tcl $(COMMON)
+	$(call eco_stage,edit.tcl,1_edit)
+
+$(ECO_STAGES)/1_access.odb: $(ECO_STAGES)/1_edit.odb $(PROJECT_ROOT)/eco/access.tcl $(COMMON)
+	$(call eco_stage,access.tcl,1_access)
+
+# Detailed routing of the changed nets. An attempt that stops on a pin with
+# no access point (DRT-1231) names that pin for the next one.
+ECO_ROUTE_ATTEMPTS = 6
+
+$(ECO_STAGES)/2_route.odb: $(ECO_STAGES)/1_access.odb $(PROJECT_ROOT)/eco/route.tcl $(COMMON)
+	@mkdir -p $(ECO_STAGES)/logs
+	rm -f $(ECO_STAGES)/route_unblock.txt
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(ECO_STAGES)/logs/2_route_$$attempt.log; \
+	  echo "eco_route: attempt $$attempt, log $$log"; \
+	  (cd $(PROJECT_ROOT) && $(ECO_ENV) $(ECO_OPENROAD) eco/route.tcl > $$log 2>&1) && exit 0; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	  test -n "$$pin" || { tail -20 $$log; exit 1; }; \
+	  echo "eco_route: $$pin has no access point in the router's window"; \
+	  echo "$$pin" >> $(ECO_STAGES)/route_unblock.txt; \
+	done; \
+	echo "eco_route: no clean attempt in $(ECO_ROUTE_ATTEMPTS)"; exit 1
+
+$(ECO_STAGES)/2_route.spef: $(ECO_STAGES)/2_route.odb $(PROJECT_ROOT)/eco/extract.tcl $(COMMON)
+	$(call eco_stage,extract.tcl,2_extract,ECO_STAGE=2_route)
+
+eco-route: $(ECO_STAGES)/2_route.spef
+
+.PHONY: eco-route
+
+# final database, netlist and GDS of the ECO block
+ECO_ROUTED = $(ECO_STAGES)/2_route.odb
+
+$(ECO_STAGES)/6_final.odb: $(ECO_ROUTED) $(PROJECT_ROOT)/eco/finish.tcl $(COMMON)
+	$(call eco_stage,finish.tcl,6_finish,ECO_STAGE=$(basename $(notdir $(ECO_ROUTED))))
+
+$(ECO_STAGES)/6_final.def $(ECO_STAGES)/6_final.v: $(ECO_STAGES)/6_final.odb
+	@test -f $@
+
+$(ECO_STAGES)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(ECO_STAGES)
+
+$(ECO_STAGES)/6_final.gds: $(ECO_STAGES)/6_final.def $(ECO_STAGES)/klayout.lyt
+	cd $(ECO_STAGES) && env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=eufaula_doa \
+	  -rd in_def=$(ECO_STAGES)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_STAGES)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_STAGES)/logs/6_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+eco: $(ECO_STAGES)/6_final.gds
+
+.PHONY: eco

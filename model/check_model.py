@@ -223,25 +223,57 @@ def check_off_diagonal():
 
 
 def check_vectors():
-    tables = None
     mismatched = []
-    for builder in vectors.BUILDERS:
-        name = builder.__name__
-        base = os.path.join(vectors.CASES_DIR, name)
-        if not os.path.exists(base + ".in.hex") or not os.path.exists(base + ".out.hex"):
-            mismatched.append(name + " missing")
-            continue
-        run = model.run_stream(model.read_input_hex(base + ".in.hex"),
-                               tables if name == "after_reset" else None)
-        if name == "workload":
-            tables = run["tables"]
-        if run["results"] != model.read_output_hex(base + ".out.hex"):
-            mismatched.append(name)
-    return not mismatched, "committed vectors replayed through the model, mismatches %s" % mismatched
+    for release, folder in vectors.RELEASE_DIRS.items():
+        tables = None
+        for builder in vectors.BUILDERS:
+            name = builder.__name__
+            base = os.path.join(folder, name)
+            shown = os.path.relpath(base, vectors.CASES_DIR)
+            if not os.path.exists(base + ".in.hex") or not os.path.exists(base + ".out.hex"):
+                mismatched.append(shown + " missing")
+                continue
+            run = model.run_stream(model.read_input_hex(base + ".in.hex"),
+                                   tables if name == "after_reset" else None, release)
+            if name == "workload":
+                tables = run["tables"]
+            if run["results"] != model.read_output_hex(base + ".out.hex"):
+                mismatched.append(shown)
+    return not mismatched, "committed vectors of both releases replayed through the model, mismatches %s" % mismatched
+
+
+def number_fields(word):
+    return word >> 60 & 0xF, word >> 13 & 7
+
+
+def check_number():
+    # the counter alone, past two wraps of the seven-bit number
+    wrong = []
+    for release, bits in model.NUMBER_BITS.items():
+        number = 0
+        for n in range(300):
+            word = model.pack_beat(0, 0, 0, 0, 0, 0, 0, 0, 0, number)
+            expected = (n % 16, (n % 128) >> 4 if bits == 7 else 0)
+            if number_fields(word) != expected or model.unpack_beat(word)["number"] != n % (1 << bits):
+                wrong.append((release, n))
+            number = model.next_number(number, release)
+
+    # a stream of 130 detections of zero samples, one beat each
+    stream = vectors.Stream("numbers")
+    vectors.load_tables(stream)
+    zero = [[(0, 0)] * model.CHANNELS for _ in range(model.SNAPSHOTS)]
+    for n in range(130):
+        vectors.add_detection(stream, zero, n % 4, "zero")
+    run = model.run_stream(stream.beats(), release="1.1")
+    fields = [number_fields(word) for _, word in run["results"]]
+    expected = [(n % 16, (n % 128) >> 4) for n in range(130)]
+    ok = not wrong and fields == expected
+    return ok, "number bits 63:60 and 15:13 over 300 steps of each release, wrong %s; 130 detections " \
+        "of release 1.1 give %s at 15 and 16, %s at 127 and 128" % (wrong[:4], fields[15:17], fields[127:129])
 
 
 CHECKS = [check_transform, check_eigenvalues, check_angles, check_plus_minus, check_threshold,
-          check_off_diagonal, check_vectors]
+          check_off_diagonal, check_vectors, check_number]
 
 
 def main():

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import sys
 
 N = 18
@@ -19,6 +20,9 @@ VT_ONE = 32767
 TARGET_LAGMAP = 0
 TARGET_STEERING = 1
 TARGET_THRESHOLD = 2
+
+# detection number width of each release
+NUMBER_BITS = {"1.0": 4, "1.1": 7}
 
 
 def signed(value, bits):
@@ -268,7 +272,8 @@ def pack_beat(bin_index, valid, rank, count, depth, eigenvalue, e, config, dropp
             | e << 48
             | config << 54
             | dropped << 56
-            | number << 60)
+            | (number & 0xF) << 60
+            | (number >> 4) << 13)
 
 
 def unpack_beat(word):
@@ -277,13 +282,12 @@ def unpack_beat(word):
         "valid": word >> 7 & 1,
         "rank": word >> 8 & 3,
         "K": word >> 10 & 7,
-        "zero": word >> 13 & 7,
         "depth": signed(word >> 16, 16),
         "eigenvalue": signed(word >> 32, 16),
         "e": word >> 48 & 0x3F,
         "config": word >> 54 & 3,
         "dropped": word >> 56 & 0xF,
-        "number": word >> 60 & 0xF,
+        "number": (word >> 60 & 0xF) | (word >> 13 & 7) << 4,
     }
 
 
@@ -371,7 +375,11 @@ def write_config(tables, state, data):
         state["threshold"] = value & 0x3FFFFF
 
 
-def run_stream(beats, tables=None):
+def next_number(number, release):
+    return (number + 1) % (1 << NUMBER_BITS[release])
+
+
+def run_stream(beats, tables=None, release="1.0"):
     # tables survive a reset, so a stream played after a reset takes those of the stream before it
     tables = tables.copy() if tables is not None else Tables()
     state = {"threshold": 0, "dropped": 0, "number": 0}
@@ -401,7 +409,7 @@ def run_stream(beats, tables=None):
                 for i, word in enumerate(result["beats"]):
                     results.append((int(i == len(result["beats"]) - 1), word))
                 state["dropped"] = 0
-                state["number"] = (state["number"] + 1) % 16
+                state["number"] = next_number(state["number"], release)
             else:
                 state["dropped"] = min(15, state["dropped"] + 1)
         packet = None
@@ -442,14 +450,16 @@ def read_output_hex(path):
 
 
 def main(arguments):
-    if not arguments:
-        print("usage: doa_model.py CASE.in.hex [PREVIOUS.in.hex]", file=sys.stderr)
-        return 2
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stream", help="CASE.in.hex")
+    parser.add_argument("previous", nargs="?", help="the stream played before a reset, for its tables")
+    parser.add_argument("--release", choices=sorted(NUMBER_BITS), default="1.0")
+    arguments = parser.parse_args(arguments)
 
     tables = None
-    if len(arguments) > 1:
-        tables = run_stream(read_input_hex(arguments[1]))["tables"]
-    run = run_stream(read_input_hex(arguments[0]), tables)
+    if arguments.previous:
+        tables = run_stream(read_input_hex(arguments.previous))["tables"]
+    run = run_stream(read_input_hex(arguments.stream), tables, arguments.release)
 
     for n, det in enumerate(run["detections"]):
         print("detection %d config %d e %d sigma %d K %d sources %s saturated %d"

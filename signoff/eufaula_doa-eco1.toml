@@ -20,6 +20,12 @@ start = "build/flow/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 adds the upper detection number bits to the routed block of release 1.0"
 
+# the design check refuses a bind in the bench, so the check that every unit
+# clock gate is closed while the engine is idle sits in this model of the kit
+# cell, which keeps the cell's Liberty function
+[sim]
+models = ["build/eco1/source/tb/models/ICGx1_ASAP7_75t_L.sv"]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]

@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: tests/unit/run.sh [lane frontend result top], with DOA_LANES=2 or 4 for another lane count
+# usage: tests/unit/run.sh [lane frontend result top number], with DOA_LANES=2 or 4 for another lane count
+# number runs on the RTL of release 1.1 in build/eco1/source (make eco-source), or on that of DOA_RELEASE=1.0
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/unit
@@ -14,6 +15,13 @@ design=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.js
 sources[top]="$design tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
   tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/unit/top_tb.sv"
 sources[result]="rtl/doa_pkg.sv rtl/doa_prefix_adder.sv rtl/doa_result.sv tests/unit/result_tb.sv"
+release_design=$root/eco/design.json
+if [ "${DOA_RELEASE:-1.1}" = 1.0 ]; then
+  release_design=$root/design.json
+fi
+release=$(python3 -c "import json; print(' '.join(json.load(open('$release_design'))['files']))")
+sources[number]="$release tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+  tests/unit/models/ICGx1_ASAP7_75t_L.sv tests/unit/number_tb.sv"
 
 harnesses=("$@")
 if [ ${#harnesses[@]} -eq 0 ]; then
@@ -38,7 +46,7 @@ for name in "${harnesses[@]}"; do
     continue
   fi
   runs=("")
-  if [ "$name" != lane ]; then
+  if [ "$name" != lane ] && [ "$name" != number ]; then
     runs=()
     for case in "${!detections[@]}"; do
       runs+=("+case=$case +detections=${detections[$case]}")
