@@ -28,7 +28,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(EARLY_DB) --out build/signoff-early
 
 # the landing test
-ci: model-check function ci-flow early check-floorplan
+ci: model-check function eco-function eco-unit ci-flow early check-floorplan
 
 # hand-off views from the routed database
 # FINAL_DB comes from scripts/checks.mk. The GDS is taken from beside it.

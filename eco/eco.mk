@@ -126,3 +126,23 @@ $(ECO_STAGES)/6_final.gds: $(ECO_STAGES)/6_final.def $(ECO_STAGES)/klayout.lyt
 eco: $(ECO_STAGES)/6_final.gds
 
 .PHONY: eco
+
+# sign-off of the ECO block and the project's own checks on it
+ECO_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff-eco1
+ECO_CHECKS_DIR   = $(ECO_DIR)/checks
+
+eco-signoff: $(ECO_STAGES)/6_final.gds $(ECO_SYNTH_NETLIST)
+	@failed=0; \
+	cd $(PROJECT_ROOT) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
+	for check in fourstate clock-report vt-share utilization slice-check scan-shift; do \
+	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/scripts/checks.mk CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    FINAL_DB=$(ECO_STAGES)/6_final.odb STARTING_DB=$(STAGE_DIR)/2_floorplan.odb \
+	    FOURSTATE_SOURCE=$(ECO_SOURCE) $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# hand-off views of the ECO block
+eco-handoff: $(ECO_STAGES)/6_final.odb $(ECO_STAGES)/6_final.gds
+	$(MAKE) --no-print-directory handoff FINAL_DB=$(ECO_STAGES)/6_final.odb HANDOFF_DIR=$(ECO_DIR)/handoff
+
+.PHONY: eco-signoff eco-handoff

@@ -30,8 +30,11 @@ endef
 
 checks: fourstate clock-report vt-share utilization slice-check scan-shift
 
+# FOURSTATE_SOURCE may name another copy of the RTL (an ECO's)
+FOURSTATE_SOURCE ?=
+
 fourstate:
-	cd $(CHECKS_ROOT) && env FOURSTATE_DIR=$(CHECKS_DIR)/fourstate scripts/fourstate.sh
+	cd $(CHECKS_ROOT) && env FOURSTATE_DIR=$(CHECKS_DIR)/fourstate scripts/fourstate.sh $(FOURSTATE_SOURCE)
 
 scan-shift:
 	cd $(CHECKS_ROOT) && env FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) SCAN_DB=$(SCAN_DB) \
