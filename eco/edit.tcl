@@ -73,6 +73,8 @@ foreach net [[block] getNets] {
 # output buffer's input, and the tie cell goes
 set net_of {}
 set removed {}
+set port_buffers {}
+set repeater_of {}
 foreach {port ref} $eco_ports {
   set output [[[block] findBTerm $port] getNet]
   set buffer {}
@@ -96,6 +98,7 @@ foreach {port ref} $eco_ports {
     }
   }
   dict set net_of [lindex $ref 1] $tied
+  lappend port_buffers $buffer
 }
 note "tie cells removed: $removed"
 
@@ -143,7 +146,34 @@ foreach cell $eco_cells {
     [$inst findITerm SE] connect $scan_enable
   }
 }
-note "[dict size $added] cells added"
+note "[dict size $added] cells of the cones added"
+
+# The old buffers of the tied ports stand where their tie cells were, some
+# 150 um from the pins, and they stay there. The path from the new register
+# beside the pins out to such a buffer and back missed the output budget by
+# 11.5 ps at SS in the first route, with an x1 inverter and the x2 buffer
+# driving the two long wires. The inverter that drives the buffer is sized up,
+# and a new x4 buffer beside the old one drives the port, as the other result
+# ports have.
+foreach buffer $port_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  set input [[$buffer findITerm A] getNet]
+  foreach iterm [$input getITerms] {
+    set inverter [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $added [$inverter getName]]} {
+      $inverter swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
+    }
+  }
+  set name ${prefix}[string map {[ _ ] {}} [[lindex [$output getBTerms] 0] getName]]_buffer
+  set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  dict set added $name $repeater
+  set driven [odb::dbNet_create [block] ${name}_in]
+  [$buffer findITerm Y] disconnect
+  [$buffer findITerm Y] connect $driven
+  [$repeater findITerm A] connect $driven
+  [$repeater findITerm Y] connect $output
+  dict set repeater_of $name [$buffer getName]
+}
 
 # starting places: each new cell at the mean of the pins it joins, old pins
 # fixed and new ones moving, a few rounds
@@ -206,6 +236,11 @@ foreach inst [dict values $added] {
     incr y $sibling_y
   }
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  dict set anchored $name 1
+}
+
+dict for {name buffer} $repeater_of {
+  [dict get $added $name] setLocation {*}[[[block] findInst $buffer] getLocation]
   dict set anchored $name 1
 }
 for {set round 0} {$round < 20} {incr round} {
@@ -385,8 +420,17 @@ foreach cell $eco_cells {
       set nearest_next $next
     }
   }
+  # The scan input comes through a buffer, because the register beside it in
+  # the chain is a few microns away and the shift path had 3.4 ps of hold at
+  # FF in the first route.
   set output [[$nearest findITerm QN] getNet]
-  [$inst findITerm SI] connect $output
+  set delay [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${prefix}scan_buffer_[dict size $added]]
+  dict set added [$delay getName] $delay
+  $delay setLocation {*}[$inst getLocation]
+  set delayed [odb::dbNet_create [block] [$delay getName]_out]
+  [$delay findITerm A] connect $output
+  [$delay findITerm Y] connect $delayed
+  [$inst findITerm SI] connect $delayed
   $nearest_next disconnect
   $nearest_next connect [[$inst findITerm QN] getNet]
   note "scan: $name after [$nearest getName], before [[$nearest_next getInst] getName]"
@@ -478,6 +522,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
+note "[dict size $added] cells added in all"
 set changed {}
 foreach net [[block] getNets] {
   if {[$net isSpecial]} {

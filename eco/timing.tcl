@@ -8,7 +8,7 @@ set registers {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {_upper|detection_number\\\[[456]\\\]|m_axis_tdata\\\[1[345]\\\]} $name]} {
-    lappend registers [get_cells [sta::escape_path $name]]
+    lappend registers [get_cells $name]
   }
 }
 set inputs [get_pins -of_objects $registers -filter "direction == input"]
