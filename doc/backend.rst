@@ -201,3 +201,56 @@ two or more pins without wire (runs/route-grid, run route-grid-keep).
 The GDS is streamed by KLayout with the platform's layer map, and the standard-cell GDS of the three flavours is
 merged in. The memories have no GDS and stay as empty cells (``GDS_ALLOW_EMPTY = fake.*``). KLayout reads the
 LEFs by paths relative to the DEF, so the technology file is generated next to the DEF in ``build/flow``.
+
+ECO 1 on the routed block
+-------------------------
+
+Release 1.1 widens the detection number from 4 to 7 bits (Specification, Releases). The change is made on
+the final database of release 1.0, which make rebuilds from the committed release flow, and the stages of the
+ECO live in ``eco/`` with their own targets (``make eco``, ``make eco-signoff``). Their databases are written to
+``build/eco1/flow``.
+
+The RTL change is ``eco/detection_number.patch``, which make applies to a copy of the RTL in
+``build/eco1/source``. The upper three bits of each stored number are held in arrays of their own
+(``bank_number_upper``, ``header_number_upper``), so that every register of release 1.0 keeps its flattened
+name. Widened in place, ``bank_number[4]`` would have named bit 4 of bank 0 instead of bit 0 of bank 1. The
+copy is synthesized with the settings of release 1.0 (``build/eco1/1_synth.v``), and ``eco/cones.py``
+compares the two synthesized netlists. A register without a twin of its name is new (21 of them), and the
+gates between its inputs and the nearest old register, port or memory form its cone. Synthesis buffers in a
+cone are bypassed, and a cone gate with the function and input nets of a gate of release 1.0 that survived
+into its layout is taken from that gate instead of being copied. The three result bits 15 to 13, tied low by
+release 1.0, are roots too.
+
+The edit stage (``eco/edit.tcl``) copies the cones into the database under the prefix ``eco1_``, with the
+registers' names from synthesis, and removes the three tie cells. Each new register is swapped for the SDFH
+of its drive and flavour and stands among the old registers of its array, nearest in bit index, where global
+placement put those, and each new gate settles at the mean of the pins that it joins. Old signals are taken
+from the buffered copy nearest the new load. Each new register hangs on the leaf net of the nearest old
+register on the same clock gate, or on the free clock, and joins a scan chain right after the nearest old
+scan register, through a buffer. Only the new cells are legalized, with every old cell locked. The fillers
+come out for the legalization and go back, except where a new cell stands, and the sites that a new cell
+leaves free inside a removed filler get fillers of the same flavour.
+
+The old buffers of the three tied ports stand where their tie cells were, about 150 um from the pins, and
+they stay there. In the first route the path from the new register beside the pins out to that buffer and
+back to the pin missed the output budget by 11.5 ps at SS, so the inverter that drives the buffer is an x3
+and a new x4 buffer beside the old one drives the pin.
+
+The wires of every net whose pins changed are removed, and the global router, opened before the first edit,
+routes those nets alone. A stage of its own stores the pin access of every cell in the database
+(``eco/access.tcl``), and the detailed router runs from it. Its first three passes keep every wire that it
+did not lay, and the next ones rip up only nets near a marker. Three ways of routing changed nets alone had
+failed on the release flow (Repair on the extracted database), and none recurs here:
+
+- GRT-0703 stopped an incremental global route inside setup repair. The ECO runs no repair with the global
+  router open.
+- Detailed routing broke nets whose guides missed a pin, after the repair had moved thousands of cells. The
+  ECO moves no old cell, so the old guides still meet their pins, and every changed net is routed globally
+  anew.
+- DRT-1231 stopped detailed routing on an untouched neighbour's pin. The router's first passes take in every
+  pin that an old wire touches inside their window, and they stop on a pin whose access points all lie
+  outside it. The scan enable pin of the SDFH flops is an M2 bar of 1.018 um, which an old wire can touch
+  anywhere along its length. In the first ECO route two such pins stopped the router, one on the first pass
+  and one on the second, both scan enable pins of untouched flops. Every scan enable net therefore loses its
+  wires and is routed again from its guides (212 nets). Any other pin that stops an attempt is written to
+  ``route_unblock.txt``, and make tries again with that pin's net routed anew, up to six attempts.

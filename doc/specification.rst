@@ -1310,3 +1310,11 @@ Releases
      - The frozen RTL, the flow that rebuilds the signed-off layout of run route-trunk (setup +5.1 ps at SS, hold
        +5.9 ps at FF, 79.13 mW at TT), the hand-off views of ``make handoff`` and the documents with that run's
        figures
+
+Release 1.1 widens the detection number of the result beat from 4 to 7 bits. A 4-bit number wraps after 16
+detections, which is too soon for a tracker to pair result beats with the detections of one frame. Bits 63 to
+60 keep bits 3 to 0 of the number and bits 15 to 13, zero in release 1.0, carry bits 6 to 4, so a reader of
+the fields of release 1.0 sees the same values. No other field, port, cycle count or timing budget changes.
+The change is the one exception to the RTL freeze. It is made as ECO 1 on the routed block of release 1.0,
+with its RTL and bench changes as patches in ``eco/`` that the build applies to a copy, and the frozen RTL of
+release 1.0 still builds and signs off from the same checkout.

@@ -18,7 +18,13 @@ gds = "$layout_gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 adds the upper detection number bits to the routed block of release 1.0"
+except = ["_193420__268", "_193421__269", "_193422__270"]
+reason = "ECO 1 adds the upper detection number bits to the routed block of release 1.0; the three tie cells that held m_axis_tdata[15:13] low are removed, since new registers now drive those bits"
+
+# no cell of release 1.0 may move
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # the design check refuses a bind in the bench, so the check that every unit
 # clock gate is closed while the engine is idle sits in this model of the kit
