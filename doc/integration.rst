@@ -122,8 +122,10 @@ every input gets an ideal edge. The top level's own drivers then count once, at 
 over the load. Every arc is referred to the ``clk`` pin with the block's clock tree included, which the view
 gives as clock tree paths at ``clk``, so the top level must time the block with a propagated clock.
 
-``scan_en`` has no arc, because the functional mode holds it at 0, and ``m_axis_tdata[15:13]`` have none, because
-they are tied to zero. VDD and VSS appear in the views as input pins without arcs. Whether OpenSTA folds the
+``scan_en`` has no arc, because the functional mode holds it at 0. In the views of release 1.0,
+``m_axis_tdata[15:13]`` have no arc, because they are tied to zero. In those of release 1.1 (``make
+eco-handoff``) they carry bits 6 to 4 of the detection number and have clock-to-output arcs like the other result
+bits. VDD and VSS appear in the views as input pins without arcs. Whether OpenSTA folds the
 block's clock uncertainty into the check arcs was not checked.
 
 .. list-table:: Timing views, read back in OpenSTA, run route-trunk (ps, estimate)
