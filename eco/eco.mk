@@ -103,8 +103,12 @@ eco-route: $(ECO_STAGES)/2_route.spef
 
 .PHONY: eco-route
 
+# flavour swaps on the routed ECO block, which keep every wire
+$(ECO_STAGES)/3_fix.odb: $(ECO_STAGES)/2_route.odb $(ECO_STAGES)/2_route.spef $(PROJECT_ROOT)/eco/fix.tcl $(COMMON)
+	$(call eco_stage,fix.tcl,3_fix)
+
 # final database, netlist and GDS of the ECO block
-ECO_ROUTED = $(ECO_STAGES)/2_route.odb
+ECO_ROUTED = $(ECO_STAGES)/3_fix.odb
 
 $(ECO_STAGES)/6_final.odb: $(ECO_ROUTED) $(PROJECT_ROOT)/eco/finish.tcl $(COMMON)
 	$(call eco_stage,finish.tcl,6_finish,ECO_STAGE=$(basename $(notdir $(ECO_ROUTED))))
