@@ -73,15 +73,14 @@ diff -ruN a/tb/eufaula_doa_tb.sv b/tb/eufaula_doa_tb.sv
      // watchdogs
      if (awaiting_accept && offering && rst_n && edge_count - release_edge > ACCEPT_AFTER_RESET_LIMIT)
        abort("the beat offered after reset was not accepted");
-@@ -516,6 +549,12 @@
+@@ -516,6 +549,11 @@
    endtask
  
    task automatic finish_run();
 +    $display("%0d clock gates checked over %0d idle cycles", clock_gate_check::gates, idle_edges);
 +    if (idle_edges < IDLE_NEEDED)
 +      fail($sformatf("the engine was idle for only %0d cycles, so the clock gates were hardly checked", idle_edges));
-+    // netlist runs start from random states or all ones, and the gates of the final netlist are other cells
-+    if (clock_gate_check::gates == 0 && !$test$plusargs("verilator+rand+reset"))
++    if (clock_gate_check::gates == 0)
 +      fail("no clock gate model is in the design, so the clock gates were not checked");
      $display("%0d result beats checked, %0d input beats accepted, %0d lost to reset, %0d resets, %0d cycles",
               checked_beats, accepted_beats, lost_beats, reset_count, edge_count);
@@ -97,6 +96,38 @@ diff -ruN a/tb/models/ICGx1_ASAP7_75t_L.sv b/tb/models/ICGx1_ASAP7_75t_L.sv
 +endpackage
 +
 +module ICGx1_ASAP7_75t_L (
++  input  logic CLK,
++  input  logic ENA,
++  input  logic SE,
++  output logic GCLK
++);
++
++  logic enable_latch;
++
++  always_latch begin
++    if (!CLK) begin
++      enable_latch = ENA | SE;
++    end
++  end
++
++  assign GCLK = CLK & enable_latch;
++
++  // enable against the testbench's idle window
++  initial clock_gate_check::gates++;
++
++  always @(posedge CLK) begin
++    if (clock_gate_check::idle && ENA !== 1'b0) begin
++      clock_gate_check::violations++;
++      $display("ERROR: clock gate %m is enabled while the engine is idle");
++    end
++  end
++
++endmodule
+diff -ruN a/tb/models/ICGx4_ASAP7_75t_SL.sv b/tb/models/ICGx4_ASAP7_75t_SL.sv
+--- a/tb/models/ICGx4_ASAP7_75t_SL.sv
++++ b/tb/models/ICGx4_ASAP7_75t_SL.sv
+@@ -0,0 +1,28 @@
++module ICGx4_ASAP7_75t_SL (
 +  input  logic CLK,
 +  input  logic ENA,
 +  input  logic SE,

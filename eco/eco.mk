@@ -30,7 +30,9 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 	WORK_HOME=$(ECO_SYNTH_DIR) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
 	VERILOG_FILES="$(ECO_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
-$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(ECO_DESIGN) $(FLOW_DIR)/config.mk $(CONSTRAINTS)
+# The synthesis follows the RTL patch alone, so a change of the bench patch
+# leaves the ECO's layout in place.
+$(ECO_SYNTH_NETLIST): $(PROJECT_ROOT)/eco/detection_number.patch $(DESIGN_FILES) $(ECO_DESIGN) $(FLOW_DIR)/config.mk $(CONSTRAINTS) | $(ECO_STAMP)
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) $(ECO_SYNTH_OUTPUT)
 	cp $(ECO_SYNTH_OUTPUT) $@

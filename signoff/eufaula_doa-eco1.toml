@@ -26,11 +26,12 @@ reason = "ECO 1 adds the upper detection number bits to the routed block of rele
 figure = "cells_moved"
 max = 0
 
-# the design check refuses a bind in the bench, so the check that every unit
-# clock gate is closed while the engine is idle sits in this model of the kit
-# cell, which keeps the cell's Liberty function
+# The design check refuses a bind in the bench, so the check that every unit
+# clock gate is closed while the engine is idle sits in models of the kit's
+# gate cells, which keep the cells' Liberty function: the RTL's gate, and the
+# one that the final netlist uses.
 [sim]
-models = ["build/eco1/source/tb/models/ICGx1_ASAP7_75t_L.sv"]
+models = ["build/eco1/source/tb/models/ICGx1_ASAP7_75t_L.sv", "build/eco1/source/tb/models/ICGx4_ASAP7_75t_SL.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -68,7 +68,8 @@ the full draw are equivalent by written argument only (doc/verification.rst).
 
 The RTL is frozen at the commit that cleared ``m_axis_tlast`` with ``m_axis_tvalid`` (0af251d). Coverage is part of
 the CI run from there on. A later functional change comes as an ECO: a patch in eco/ that make applies to a
-copy, with a script on the frozen design's database and a sign-off configuration of its own.
+copy, with a script on the frozen design's database and a sign-off configuration of its own. ECO 1 (release 1.1)
+is the only such change.
 
 ## Using it
 
@@ -78,13 +79,17 @@ covers each, doc/verification.rst the testbench, doc/checks.rst the project's ow
 the stages after placement and doc/integration.rst what chip integration needs.
 
 The test command is `make ci`, which CI calls through `.ci/run`. It runs the model's self-checks, the sign-off
-command on the design description, the bench and its mutants, the flow through global placement with its
-failure checks, the early sign-off on the placed database, and the floorplan and scan check. `make signoff`
+command on the design description, the bench and its mutants for release 1.0 and again for the changed RTL of
+release 1.1 (`make eco-function`), the wrap test of the detection number (`make eco-unit`), the flow through
+global placement with its failure checks, the early sign-off on the placed database, and the floorplan and scan
+check. `make signoff`
 rebuilds every stage and runs the whole sign-off with the project's own scripts. Detailed routing and the
 repair on the routed database run on 14 threads and every other stage on 8 (`THREADS`), the counts of the
 recorded runs. A `THREADS=` on the make command line also overrides the routing stages' 14, so it must be left
 out to repeat a recorded run. `make grid-drc` gives the power grid alone to the sign-off's deck, and `make
-handoff` writes the hand-off views and loads each back. Make judges the stages by file dates, so in a checkout
+handoff` writes the hand-off views and loads each back. `make eco-signoff` builds release 1.0's final database
+if it is missing, makes ECO 1 on it and signs off the ECO block with the project's own scripts, and `make
+eco-handoff` writes and loads back the ECO block's views. Make judges the stages by file dates, so in a checkout
 laid anew over an existing build it rebuilds from synthesis unless the netlist is named with `-o`.
 
 ## Tools
