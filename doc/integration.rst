@@ -8,6 +8,14 @@ interface document (Eufaula-DOA interface), and the design in the specification 
 The figures in this note come from run route-trunk, the signed-off run, and its views from that run's final
 database.
 
+Release 1.1 (ECO 1) changes only the result beat: bits 15 to 13 of ``m_axis_tdata`` carry bits 6 to 4 of the
+detection number, driven by new registers through the same x4 output buffers as the other result bits. Its
+block keeps release 1.0's outline, pins, pin order and placement. The frozen check of run eco1-clean gave 124
+cells added, 3 removed (the tie cells of those bits), 1 resized (a flop to SLVT), none moved and 485 nets
+rerouted, and its sign-off gave setup +4.0 ps at SS and hold +6.3 ps at FF. ``make eco-handoff`` writes its
+views into ``build/eco1/handoff``. Every other figure of this note holds for both releases within the
+differences listed in runs/eco1-clean.rst.
+
 Views
 -----
 

@@ -1310,6 +1310,10 @@ Releases
      - The frozen RTL, the flow that rebuilds the signed-off layout of run route-trunk (setup +5.1 ps at SS, hold
        +5.9 ps at FF, 79.13 mW at TT), the hand-off views of ``make handoff`` and the documents with that run's
        figures
+   * - 1.1
+     - b5c54cb
+     - ECO 1 on the routed block of release 1.0, the seven-bit detection number, signed off at run eco1-clean
+       (setup +4.0 ps at SS, hold +6.3 ps at FF, 79.14 mW at TT)
 
 Release 1.1 widens the detection number of the result beat from 4 to 7 bits. A 4-bit number wraps after 16
 detections, which is too soon for a tracker to pair result beats with the detections of one frame. Bits 63 to

@@ -435,14 +435,15 @@ outstanding, no packet is open, ``scan_en`` is low and 16 cycles have passed wit
 and with ``rst_n`` high. A reset clears the count. In every cycle of the window, every unit clock gate must have
 its ``ENA`` low at the rising edge.
 
-Every unit gate is one ICGx1 instance. The check sits in a model of that kit cell (``tb/models`` of the copy),
+Every unit gate is one ICGx1 instance in the RTL, and the final netlist has 176 ICGx4_SL gates (the tree's
+copies of each unit's gate). The check sits in a model of each of those kit cells (``tb/models`` of the copy),
 which gives the cell's Liberty function and shares the package ``clock_gate_check`` with the testbench. The
 configuration names it under ``[sim]``, so the sign-off uses it in the RTL runs, in the mutant netlists and in the
 synthesized netlist, where the cell stays an instance. A checker bound to the cell from the testbench would be
 simpler, but the design check refuses a ``bind`` in the bench as reaching inside the design (``bench/inside``),
-and the configuration's ``[sim]`` entry is meant for delay lines, oscillators and own cells. The model therefore
-replaces the kit's own model of ICGx1 in every simulation of sign-off, and the gate-level runs report it as a
-project model.
+and the configuration's ``[sim]`` entry is meant for delay lines, oscillators and own cells. The models therefore
+replace the kit's own models of both cells in every simulation of sign-off, and the gate-level runs report them
+as project models. This use of ``[sim]`` is listed as a weakness.
 
 .. list-table::
    :header-rows: 1
@@ -454,14 +455,15 @@ project model.
      - ``a clock gate is enabled while the engine is idle``, with the gate named
    * - The run spent fewer than 500 cycles in the window
      - ``the engine was idle for only N cycles``
-   * - A run that starts from zeros has no gate model
+   * - A run has no gate model
      - ``no clock gate model is in the design``
 
-Runs that start from random states or from all ones (``+verilator+rand+reset``) are exempt from the last rule,
-because the gates of the final netlist are ICGx4 cells, which the gate-level runs simulate from Liberty without
-the check. Every run ends with 1,000 cycles of drain, so it has at least 984 cycles in the window, and
-``reset_entry`` adds short windows after its eight idle resets. In run eco1-function each of the eleven runs
-checked 10 gates, over 984 cycles (1,257 in ``reset_entry``, 1,020 and 1,025 in the two ``resets`` runs).
+The last rule first exempted the runs that start from random states, while only ICGx1 had a model. The sign-off
+of the ECO block at commit ab787c6 then stopped its power and IR checks, because the workload run on the final
+netlist, which starts from zeros, had no gate model (run eco1-clean). With the ICGx4_SL model added, no run is
+exempt. Every run ends with 1,000 cycles of drain, so it has at least 984 cycles in the window, and
+``reset_entry`` adds short windows after its eight idle resets. In the sign-off of run eco1-clean each of the eleven RTL runs
+checked 10 gates, over 984 cycles (1,257 in ``reset_entry``, 1,020 and 1,025 in the two ``resets`` runs). The workload run on the final netlist, which gives the activity for power, checked 176 gates over 984 cycles.
 
 Each rule was seen to fail once, on ``+test=lag31`` in a Verilator build of the testbench. With
 ``tests/cases/clock_gate_unbound.sv``, the cell's function without the check, compiled in place of the model, the

@@ -297,3 +297,21 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 0
      - 14,766
      - signoff-clean
+   * - eco1-route
+     - ECO 1 stages on release 1.0's final database, development runs
+     - +4
+     - 0
+     - +4
+     - 0
+     - 0
+     - –
+     - eco1-route
+   * - eco1-clean
+     - release 1.0 and ECO 1 from a clean checkout, whole sign-off of the ECO block
+     - +4
+     - 0
+     - +6
+     - 0
+     - 0
+     - 14,782
+     - eco1-clean

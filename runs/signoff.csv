@@ -15,3 +15,19 @@ eufaula_doa,setup_slack_ns,0.005137
 eufaula_doa,synth_cells,105760
 eufaula_doa,timed_endpoints,61708
 eufaula_doa,wire_length_um,735949
+eufaula_doa-eco1,bench_detection_cycles,24566
+eufaula_doa-eco1,bench_lanes,2
+eufaula_doa-eco1,cell_area_um2,14782.1
+eufaula_doa-eco1,core_area_um2,33451.9
+eufaula_doa-eco1,cycles_per_detection_at_3_lanes,16377.3
+eufaula_doa-eco1,die_area_um2,34295.8
+eufaula_doa-eco1,die_aspect_ratio,2
+eufaula_doa-eco1,excepted_endpoints,0
+eufaula_doa-eco1,exceptions,1
+eufaula_doa-eco1,hold_slack_ns,0.006279
+eufaula_doa-eco1,period_ns,0.938
+eufaula_doa-eco1,power_mw,79.1416
+eufaula_doa-eco1,setup_slack_ns,0.004025
+eufaula_doa-eco1,synth_cells,105782
+eufaula_doa-eco1,timed_endpoints,61819
+eufaula_doa-eco1,wire_length_um,738419

@@ -16,7 +16,7 @@ clone had no locked copy beside it. `signoff run --release` on the same build, w
 then gave SIGNOFF PASS with 29 checks passed, the lock compared and every figure within the record of
 runs/signoff.csv. The run's final database, DEF and netlist are byte-identical to those of run route-trunk, and
 its GDS and SPEF differ from them only in their dates. signoff/pending is empty. runs/signoff-clean.rst is the
-record, and runs/index.rst has the table of runs.
+record, and runs/index.rst has the table of runs. Release 1.1, ECO 1 on that block, is signed off at run eco1-clean (Release 1.1 below).
 
 The figures below are from run signoff-clean (commit 6ad3ddd) unless the Run column names another source.
 
@@ -63,6 +63,53 @@ The release's RTL, flow and sign-off configuration are unchanged at commit 6ad3d
 three documents only, and one `make signoff` from a clean checkout of that commit gave SIGNOFF PASS with the
 figures of route-trunk (run signoff-clean). Nothing is open at the release. The deck was run on the sign-off's sample of 76 windows, and three mutants of
 the full draw are equivalent by written argument only (doc/verification.rst).
+
+## Release 1.1
+
+Release 1.1 is commit b5c54cb. Since release 1.0 it widens the detection number of the result beat from 4 to 7
+bits: bits 63 to 60 keep bits 3 to 0, and bits 15 to 13, zero in release 1.0, carry bits 6 to 4, so the number
+wraps at 128 detections instead of 16 (doc/interface.rst). The change is ECO 1, made on the routed block of
+release 1.0: the RTL and bench changes are patches in eco/ that make applies to a copy, and the stages in eco/
+copy the new registers' logic onto release 1.0's final database, place it in free sites and route only the
+changed nets (doc/backend.rst). The bench now also checks that every unit clock gate is closed while the engine
+is idle, which catches mutant 11 of release 1.0. Release 1.0 still builds and signs off from the same
+checkout, since none of its files changed.
+
+The ECO block is signed off at run eco1-clean: release 1.0 built from a clean checkout with an empty build
+folder, then ECO 1 and the sign-off of `signoff/eufaula_doa-eco1.toml` gave SIGNOFF PASS (28 checks passed),
+and every project check passed on the ECO's final database. The run was stopped twice on the way, by the
+machine's memory in the first detailed route of release 1.0 and by two failed sign-offs of the ECO, each
+fixed by a later commit (runs/eco1-clean.rst). The figures below are from that run.
+
+| Target | Limit | ECO block (eco1-clean) | Release 1.0 (signoff-clean) |
+|---|---|---|---|
+| Setup WNS at SS | ≥ 0 | +4.0 ps, func (shift +1,294.2 ps) | +5.1 ps |
+| Hold, every corner and mode | ≥ 0 | +6.3 ps at FF, +30.9 ps at SS | +5.9 ps, +31.3 ps |
+| Signal slew | ≤ 320 ps | no pin over | no pin over |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 308.1 ps, 27.4 ps (26 taps within 3.4 ps) | 307.9 ps, 27.1 ps |
+| Clock-pin slew | ≤ 60 ps | 55.7 ps at SS, 53.0 at TT, 54.3 at FF, both modes | 55.8, 53.1, 54.4 ps |
+| Port registers from the mean arrival | ≤ 47 ps | −11.1 ps at most at SS | −11.2 ps |
+| Die and core | die ≤ 34,300 um², 1.99 to 2.01 | unchanged, 261.900 x 130.950 um | the same |
+| Starting utilization | 54% | 53.9% (57.4% final) | 53.9% (57.3%) |
+| SLVT share | ≤ 32% | 25.5% | 25.5% |
+| Slice registers from their sites | ≤ 1 um | 0.000 um (1,644 registers) | 0.000 um |
+| Static IR drop | ≤ 3% per rail | 1.39% worst rail | 1.39% |
+| DRC and LVS | clean | no marker outside the stock classes on the sample of windows; 0 opens, 0 shorts | the same |
+| Scan chains | every flop on a chain | SCAN PASS, 8 chains of 1,493 to 1,505 flops (11,969) | 11,948 flops |
+| Power at TT | | 79.14 mW | 79.13 mW |
+| Mutants | | 28 of 30 and 16 of 20 caught | 27 of 30, 15 of 20 |
+| Coverage | ≥ 90% | 99.46% of lines, 99.09% of branches | the same |
+
+| ECO figure (frozen check) | Value |
+|---|---|
+| Cells added | 124 (21 registers, 79 gates, 21 scan input buffers, 3 port buffers) |
+| Cells removed | 3 (the tie cells of bits 15 to 13) |
+| Cells resized | 1 (one flop to SLVT for slew) |
+| Cells moved | 0 |
+| Nets rerouted | 485 (173 with changed pins, 212 scan enable nets, the rest laid again by the router beside its markers) |
+
+`make eco-handoff` wrote the ECO block's views and loaded each back (HANDOFF_RESULT). Open at the release: the
+deck still runs on the sign-off's sample of windows, and mutant 15 keeps its written argument.
 
 ## RTL freeze
 
