@@ -131,5 +131,6 @@ three tie cells named in ``[frozen].except``. The one resized cell is ``u_scan.s
 by the fix stage. Of the 485 rerouted nets, 173 changed their pins, 212 are the scan enable nets routed anew
 for the router (runs/eco1-route), and the rest are old nets that the router laid again beside its markers.
 
-Not done in this run: the deck covers the sign-off's sample of windows, as for release 1.0, and ``make
-eco-handoff`` ran after it on the same database (see the README).
+``make eco-handoff`` then wrote the ECO block's views from the same database and loaded each back: HANDOFF
+PASS, 24 of 24 passed, the latest clock to output 373.0 ps at FF against 607.1 ps at SS. Not done in this run:
+the deck covers the sign-off's sample of windows, as for release 1.0.

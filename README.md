@@ -108,7 +108,7 @@ fixed by a later commit (runs/eco1-clean.rst). The figures below are from that r
 | Cells moved | 0 |
 | Nets rerouted | 485 (173 with changed pins, 212 scan enable nets, the rest laid again by the router beside its markers) |
 
-`make eco-handoff` wrote the ECO block's views and loaded each back (HANDOFF_RESULT). Open at the release: the
+`make eco-handoff` wrote the ECO block's views from the final database of run eco1-clean and loaded each back: HANDOFF PASS, 24 of 24. Open at the release: the
 deck still runs on the sign-off's sample of windows, and mutant 15 keeps its written argument.
 
 ## RTL freeze
