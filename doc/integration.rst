@@ -9,7 +9,9 @@ The figures in this note come from run route-trunk, the signed-off run, and its 
 database.
 
 Release 1.1 (ECO 1) changes only the result beat: bits 15 to 13 of ``m_axis_tdata`` carry bits 6 to 4 of the
-detection number, driven by new registers through the same x4 output buffers as the other result bits. Its
+detection number, driven by new registers. Their x4 output buffers stand beside the old buffers of the tied
+bits, about 150 um from the pins, so the SS view gives those three outputs 15.9 to 17.4 fF of pin capacitance
+(the wire to the pin), against 0.2 fF on ``m_axis_tdata[12]``, and clock-to-output arcs that include that wire. Its
 block keeps release 1.0's outline, pins, pin order and placement. The frozen check of run eco1-clean gave 124
 cells added, 3 removed (the tie cells of those bits), 1 resized (a flop to SLVT), none moved and 485 nets
 rerouted, and its sign-off gave setup +4.0 ps at SS and hold +6.3 ps at FF. ``make eco-handoff`` writes its
