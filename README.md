@@ -109,7 +109,11 @@ fixed by a later commit (runs/eco1-clean.rst). The figures below are from that r
 | Nets rerouted | 485 (173 with changed pins, 212 scan enable nets, the rest laid again by the router beside its markers) |
 
 `make eco-handoff` wrote the ECO block's views from the final database of run eco1-clean and loaded each back: HANDOFF PASS, 24 of 24. Open at the release: the
-deck still runs on the sign-off's sample of windows, and mutant 15 keeps its written argument.
+deck still runs on the sign-off's sample of windows; mutant 15 keeps its written argument; the outputs of bits 15
+to 13 are driven from buffers that stand about 150 um from their pins, because the old buffers of the tied bits
+may not move, so their pins show 15.9 to 17.4 fF in the SS view (doc/integration.rst); and the idle-gate check
+lives in project models of two kit cells under the sign-off's `[sim]` entry, which is meant for own cells
+(doc/verification.rst).
 
 ## RTL freeze
 
