@@ -11,7 +11,7 @@ ECO_COPIED   = rtl tb
 ECO_STAMP    = $(ECO_SOURCE)/.patched
 ECO_FILES    = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(ECO_DESIGN)))
 
-$(ECO_STAMP): $(ECO_PATCHES) $(DESIGN_FILES) $(wildcard $(PROJECT_ROOT)/tb/*.sv $(PROJECT_ROOT)/tb/models/*.sv)
+$(ECO_STAMP): $(call inputs,eco1_source,$(ECO_PATCHES) $(DESIGN_FILES) $(wildcard $(PROJECT_ROOT)/tb/*.sv $(PROJECT_ROOT)/tb/models/*.sv))
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cd $(PROJECT_ROOT) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -32,7 +32,7 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # The synthesis follows the RTL patch alone, so a change of the bench patch
 # leaves the ECO's layout in place.
-$(ECO_SYNTH_NETLIST): $(PROJECT_ROOT)/eco/detection_number.patch $(DESIGN_FILES) $(ECO_DESIGN) $(FLOW_DIR)/config.mk $(CONSTRAINTS) | $(ECO_STAMP)
+$(ECO_SYNTH_NETLIST): $(call inputs,eco1_synth,$(PROJECT_ROOT)/eco/detection_number.patch $(DESIGN_FILES) $(ECO_DESIGN) $(FLOW_DIR)/config.mk $(CONSTRAINTS)) | $(ECO_STAMP)
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) $(ECO_SYNTH_OUTPUT)
 	cp $(ECO_SYNTH_OUTPUT) $@
@@ -56,7 +56,7 @@ ECO_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(foreach memory,fakeram7_256x32 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
 
-$(ECO_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(STAGE_DIR)/6_final.v $(PROJECT_ROOT)/eco/cones.py
+$(ECO_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(STAGE_DIR)/6_final.v $(call inputs,eco1_cones,$(PROJECT_ROOT)/eco/cones.py)
 	$(PYTHON) $(PROJECT_ROOT)/eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 	  --layout $(STAGE_DIR)/6_final.v --lef $(ECO_LEFS) --out $@
 
@@ -74,17 +74,17 @@ define eco_stage
 endef
 
 # netlist edits, placement and global routing of the changed nets
-$(ECO_STAGES)/1_edit.odb: $(STAGE_DIR)/6_final.odb $(ECO_DIR)/cones.tcl $(PROJECT_ROOT)/eco/edit.tcl $(COMMON)
+$(ECO_STAGES)/1_edit.odb: $(STAGE_DIR)/6_final.odb $(ECO_DIR)/cones.tcl $(call inputs,eco1_1_edit,$(PROJECT_ROOT)/eco/edit.tcl $(COMMON))
 	$(call eco_stage,edit.tcl,1_edit)
 
-$(ECO_STAGES)/1_access.odb: $(ECO_STAGES)/1_edit.odb $(PROJECT_ROOT)/eco/access.tcl $(COMMON)
+$(ECO_STAGES)/1_access.odb: $(ECO_STAGES)/1_edit.odb $(call inputs,eco1_1_access,$(PROJECT_ROOT)/eco/access.tcl $(COMMON))
 	$(call eco_stage,access.tcl,1_access)
 
 # Detailed routing of the changed nets. An attempt that stops on a pin with
 # no access point (DRT-1231) names that pin for the next one.
 ECO_ROUTE_ATTEMPTS = 6
 
-$(ECO_STAGES)/2_route.odb: $(ECO_STAGES)/1_access.odb $(PROJECT_ROOT)/eco/route.tcl $(COMMON)
+$(ECO_STAGES)/2_route.odb: $(ECO_STAGES)/1_access.odb $(call inputs,eco1_2_route,$(PROJECT_ROOT)/eco/route.tcl $(COMMON))
 	@mkdir -p $(ECO_STAGES)/logs
 	rm -f $(ECO_STAGES)/route_unblock.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -98,7 +98,7 @@ $(ECO_STAGES)/2_route.odb: $(ECO_STAGES)/1_access.odb $(PROJECT_ROOT)/eco/route.
 	done; \
 	echo "eco_route: no clean attempt in $(ECO_ROUTE_ATTEMPTS)"; exit 1
 
-$(ECO_STAGES)/2_route.spef: $(ECO_STAGES)/2_route.odb $(PROJECT_ROOT)/eco/extract.tcl $(COMMON)
+$(ECO_STAGES)/2_route.spef: $(ECO_STAGES)/2_route.odb $(call inputs,eco1_2_extract,$(PROJECT_ROOT)/eco/extract.tcl $(COMMON))
 	$(call eco_stage,extract.tcl,2_extract,ECO_STAGE=2_route)
 
 eco-route: $(ECO_STAGES)/2_route.spef
@@ -106,13 +106,13 @@ eco-route: $(ECO_STAGES)/2_route.spef
 .PHONY: eco-route
 
 # flavour swaps on the routed ECO block, which keep every wire
-$(ECO_STAGES)/3_fix.odb: $(ECO_STAGES)/2_route.odb $(ECO_STAGES)/2_route.spef $(PROJECT_ROOT)/eco/fix.tcl $(COMMON)
+$(ECO_STAGES)/3_fix.odb: $(ECO_STAGES)/2_route.odb $(ECO_STAGES)/2_route.spef $(call inputs,eco1_3_fix,$(PROJECT_ROOT)/eco/fix.tcl $(COMMON))
 	$(call eco_stage,fix.tcl,3_fix)
 
 # final database, netlist and GDS of the ECO block
 ECO_ROUTED = $(ECO_STAGES)/3_fix.odb
 
-$(ECO_STAGES)/6_final.odb: $(ECO_ROUTED) $(PROJECT_ROOT)/eco/finish.tcl $(COMMON)
+$(ECO_STAGES)/6_final.odb: $(ECO_ROUTED) $(call inputs,eco1_6_finish,$(PROJECT_ROOT)/eco/finish.tcl $(COMMON))
 	$(call eco_stage,finish.tcl,6_finish,ECO_STAGE=$(basename $(notdir $(ECO_ROUTED))))
 
 $(ECO_STAGES)/6_final.def $(ECO_STAGES)/6_final.v: $(ECO_STAGES)/6_final.odb

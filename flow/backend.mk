@@ -8,52 +8,58 @@ PYTHON_EXE     ?= python3
 .PHONY: cts route eco final gds grid-drc signoff final-image
 
 # clock tree and post-tree repair
-$(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(COMMON)
+$(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/3_place.odb $(call inputs,4_1_cts,$(FLOW_DIR)/scripts/cts.tcl $(COMMON))
 	$(call stage,cts.tcl,4_1_cts)
 
-$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_1_cts.odb $(FLOW_DIR)/scripts/post_cts_repair.tcl $(COMMON)
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_1_cts.odb $(call inputs,4_2_post_cts_repair,$(FLOW_DIR)/scripts/post_cts_repair.tcl $(COMMON))
 	$(call stage,post_cts_repair.tcl,4_2_post_cts_repair)
 
 cts: $(STAGE_DIR)/4_cts.odb
 
-# routing
-# Detailed routing runs on 14 threads and the other stages on THREADS, since
-# a stage repeats exactly only at the thread count it was recorded with.
+# Thread counts are pinned for each stage, since a stage repeats exactly
+# only at the count that it ran with. Synthesis and every stage up to the
+# second detailed route run on 14 threads, the later stages on THREADS. A
+# target-specific count is passed on to every prerequisite that a target
+# builds, so each stage names its own, as private.
 ROUTE_THREADS = 14
+FLOW_STAGES_14 = $(SYNTH_NETLIST) $(addprefix $(STAGE_DIR)/,2_1_floorplan.odb 2_2_scan_swap.odb 2_3_pins.odb \
+	2_4_taps.odb 2_floorplan.odb 3_1_slices.odb 3_2_global_place.odb 3_3_scan_stitch.odb 3_4_repair.odb \
+	3_place.odb 4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 5_4_eco_route.odb)
 
-$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/regfile_keepout.tcl $(COMMON)
+$(FLOW_STAGES_14): private THREADS = $(ROUTE_THREADS)
+
+# routing
+
+$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(call inputs,5_1_global_route,$(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/regfile_keepout.tcl $(COMMON))
 	$(call stage,global_route.tcl,5_1_global_route)
 
-$(STAGE_DIR)/5_2_route.odb: THREADS = $(ROUTE_THREADS)
-$(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/route.tcl $(COMMON)
+$(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(call inputs,5_2_detail_route,$(FLOW_DIR)/scripts/route.tcl $(COMMON))
 	$(call stage,route.tcl,5_2_detail_route)
 
 route: $(STAGE_DIR)/5_2_route.odb
 
 # repair on the extracted routed database, then routing again
-$(STAGE_DIR)/5_3_eco.odb: THREADS = $(ROUTE_THREADS)
-$(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/eco.tcl $(COMMON)
+$(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb $(call inputs,5_3_eco,$(FLOW_DIR)/scripts/eco.tcl $(COMMON))
 	$(call stage,eco.tcl,5_3_eco)
 
-$(STAGE_DIR)/5_4_eco_route.odb: THREADS = $(ROUTE_THREADS)
-$(STAGE_DIR)/5_4_eco_route.odb: $(STAGE_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco_route.tcl $(COMMON)
+$(STAGE_DIR)/5_4_eco_route.odb: $(STAGE_DIR)/5_3_eco.odb $(call inputs,5_4_eco_route,$(FLOW_DIR)/scripts/eco_route.tcl $(COMMON))
 	$(call stage,eco_route.tcl,5_4_eco_route)
 
-$(STAGE_DIR)/5_4_eco_route.spef: $(STAGE_DIR)/5_4_eco_route.odb $(FLOW_DIR)/scripts/extract.tcl $(COMMON)
+$(STAGE_DIR)/5_4_eco_route.spef: $(STAGE_DIR)/5_4_eco_route.odb $(call inputs,5_4_extract,$(FLOW_DIR)/scripts/extract.tcl $(COMMON))
 	$(call stage,extract.tcl,5_4_extract)
 
 # flavour swaps on the routed block: chosen in one session, applied to the
 # routed database in another, which keeps every wire
-$(STAGE_DIR)/5_5_eco_vt_swaps.txt: $(STAGE_DIR)/5_4_eco_route.odb $(STAGE_DIR)/5_4_eco_route.spef $(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON)
+$(STAGE_DIR)/5_5_eco_vt_swaps.txt: $(STAGE_DIR)/5_4_eco_route.odb $(STAGE_DIR)/5_4_eco_route.spef $(call inputs,5_5_eco_vt,$(FLOW_DIR)/scripts/eco_vt.tcl $(COMMON))
 	$(call stage,eco_vt.tcl,5_5_eco_vt)
 
-$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_5_eco_vt_swaps.txt $(FLOW_DIR)/scripts/eco_vt_apply.tcl $(COMMON)
+$(STAGE_DIR)/5_5_eco_vt.odb: $(STAGE_DIR)/5_5_eco_vt_swaps.txt $(call inputs,5_5_eco_vt_apply,$(FLOW_DIR)/scripts/eco_vt_apply.tcl $(COMMON))
 	$(call stage,eco_vt_apply.tcl,5_5_eco_vt_apply)
 
 eco: $(STAGE_DIR)/5_5_eco_vt.odb
 
 # fill and final database
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_5_eco_vt.odb $(FLOW_DIR)/scripts/finish.tcl $(COMMON)
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_5_eco_vt.odb $(call inputs,6_finish,$(FLOW_DIR)/scripts/finish.tcl $(COMMON))
 	$(call stage,finish.tcl,6_finish)
 
 # finish.tcl writes these beside the database. The recipe makes Make read
@@ -89,7 +95,7 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(STAGE_DIR)/klayout.lyt
 gds: $(STAGE_DIR)/6_final.gds
 
 # the power grid alone, streamed from the floorplan and given to the deck
-$(STAGE_DIR)/2_grid.def: $(STAGE_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/grid_layout.tcl
+$(STAGE_DIR)/2_grid.def: $(STAGE_DIR)/2_floorplan.odb $(call inputs,2_6_grid_layout,$(FLOW_DIR)/scripts/grid_layout.tcl)
 	$(call stage,grid_layout.tcl,2_6_grid_layout)
 
 $(STAGE_DIR)/2_grid.gds: $(STAGE_DIR)/2_grid.def $(STAGE_DIR)/klayout.lyt
@@ -121,5 +127,5 @@ signoff: $(STAGE_DIR)/6_final.gds $(SYNTH_NETLIST)
 # picture of the final GDS, M2 to M7 and the memory outlines
 final-image: $(STAGE_DIR)/6_final.png
 
-$(STAGE_DIR)/6_final.png: $(STAGE_DIR)/6_final.gds $(FLOW_DIR)/scripts/gds_image.py
+$(STAGE_DIR)/6_final.png: $(STAGE_DIR)/6_final.gds $(call inputs,6_final_image,$(FLOW_DIR)/scripts/gds_image.py)
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_image.py $< $@

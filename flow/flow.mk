@@ -8,6 +8,12 @@ BUILD_DIR   ?= $(PROJECT_ROOT)/build
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Each stage depends on a stamp that holds the checksum of its own inputs and
+# changes only with their content (scripts/stamp.sh), so a checkout laid anew
+# over a finished build leaves the build as it is.
+STAMP_DIR = $(BUILD_DIR)/stamps
+inputs    = $(shell PROJECT_ROOT=$(PROJECT_ROOT) $(PROJECT_ROOT)/scripts/stamp.sh $(STAMP_DIR)/$(1) $(2))
+
 # design files, listed in design.json relative to the project root
 DESIGN_TOP   = $(shell jq -r .top $(DESIGN_JSON))
 DESIGN_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(DESIGN_JSON)))
@@ -32,7 +38,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_DIR)/config.mk $(CONSTRAINTS)
+$(SYNTH_NETLIST): $(call inputs,1_synth,$(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_DIR)/config.mk $(CONSTRAINTS))
 	@test "$(DESIGN_TOP)" = eufaula_doa || { echo "design.json: top is '$(DESIGN_TOP)', not eufaula_doa"; exit 1; }
 	$(ORFS) clean_synth
 	$(ORFS) $(SYNTH_OUTPUT)
@@ -58,34 +64,34 @@ SHELL = /bin/bash
 
 COMMON = $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/settings.tcl $(CONSTRAINTS)
 
-$(STAGE_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/scripts/floorplan.tcl $(COMMON)
+$(STAGE_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(call inputs,2_1_floorplan,$(FLOW_DIR)/scripts/floorplan.tcl $(COMMON))
 	$(call stage,floorplan.tcl,2_1_floorplan)
 
-$(STAGE_DIR)/2_2_scan_swap.odb: $(STAGE_DIR)/2_1_floorplan.odb $(FLOW_DIR)/scripts/scan_swap.tcl $(COMMON)
+$(STAGE_DIR)/2_2_scan_swap.odb: $(STAGE_DIR)/2_1_floorplan.odb $(call inputs,2_2_scan_swap,$(FLOW_DIR)/scripts/scan_swap.tcl $(COMMON))
 	$(call stage,scan_swap.tcl,2_2_scan_swap)
 
-$(STAGE_DIR)/2_3_pins.odb: $(STAGE_DIR)/2_2_scan_swap.odb $(FLOW_DIR)/scripts/pins.tcl $(COMMON)
+$(STAGE_DIR)/2_3_pins.odb: $(STAGE_DIR)/2_2_scan_swap.odb $(call inputs,2_3_pins,$(FLOW_DIR)/scripts/pins.tcl $(COMMON))
 	$(call stage,pins.tcl,2_3_pins)
 
-$(STAGE_DIR)/2_4_taps.odb: $(STAGE_DIR)/2_3_pins.odb $(FLOW_DIR)/scripts/taps.tcl $(COMMON)
+$(STAGE_DIR)/2_4_taps.odb: $(STAGE_DIR)/2_3_pins.odb $(call inputs,2_4_taps,$(FLOW_DIR)/scripts/taps.tcl $(COMMON))
 	$(call stage,taps.tcl,2_4_taps)
 
-$(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/2_4_taps.odb $(FLOW_DIR)/scripts/power_grid.tcl $(COMMON)
+$(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/2_4_taps.odb $(call inputs,2_5_power_grid,$(FLOW_DIR)/scripts/power_grid.tcl $(COMMON))
 	$(call stage,power_grid.tcl,2_5_power_grid)
 
-$(STAGE_DIR)/3_1_slices.odb: $(STAGE_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/slices.tcl $(COMMON)
+$(STAGE_DIR)/3_1_slices.odb: $(STAGE_DIR)/2_floorplan.odb $(call inputs,3_1_slices,$(FLOW_DIR)/scripts/slices.tcl $(COMMON))
 	$(call stage,slices.tcl,3_1_slices)
 
-$(STAGE_DIR)/3_2_global_place.odb: $(STAGE_DIR)/3_1_slices.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/units.tcl $(COMMON)
+$(STAGE_DIR)/3_2_global_place.odb: $(STAGE_DIR)/3_1_slices.odb $(call inputs,3_2_global_place,$(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/units.tcl $(COMMON))
 	$(call stage,global_place.tcl,3_2_global_place)
 
-$(STAGE_DIR)/3_3_scan_stitch.odb: $(STAGE_DIR)/3_2_global_place.odb $(FLOW_DIR)/scripts/scan_stitch.tcl $(COMMON)
+$(STAGE_DIR)/3_3_scan_stitch.odb: $(STAGE_DIR)/3_2_global_place.odb $(call inputs,3_3_scan_stitch,$(FLOW_DIR)/scripts/scan_stitch.tcl $(COMMON))
 	$(call stage,scan_stitch.tcl,3_3_scan_stitch)
 
-$(STAGE_DIR)/3_4_repair.odb: $(STAGE_DIR)/3_3_scan_stitch.odb $(FLOW_DIR)/scripts/repair.tcl $(COMMON)
+$(STAGE_DIR)/3_4_repair.odb: $(STAGE_DIR)/3_3_scan_stitch.odb $(call inputs,3_4_repair,$(FLOW_DIR)/scripts/repair.tcl $(COMMON))
 	$(call stage,repair.tcl,3_4_repair)
 
-$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_4_repair.odb $(FLOW_DIR)/scripts/detail_place.tcl $(COMMON)
+$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_4_repair.odb $(call inputs,3_5_detail_place,$(FLOW_DIR)/scripts/detail_place.tcl $(COMMON))
 	$(call stage,detail_place.tcl,3_5_detail_place)
 
 floorplan: $(STAGE_DIR)/2_floorplan.odb
@@ -110,5 +116,5 @@ ci-flow: $(STAGE_DIR)/3_3_scan_stitch.odb
 # layout picture of the placed database
 layout-image: $(STAGE_DIR)/3_place.png
 
-$(STAGE_DIR)/3_place.png: $(STAGE_DIR)/3_place.odb $(FLOW_DIR)/scripts/layout_image.tcl
+$(STAGE_DIR)/3_place.png: $(STAGE_DIR)/3_place.odb $(call inputs,3_place_image,$(FLOW_DIR)/scripts/layout_image.tcl)
 	cd $(PROJECT_ROOT) && $(STAGE_ENV) IMAGE=$@ $(OPENROAD) $(FLOW_DIR)/scripts/layout_image.tcl
