@@ -45,9 +45,18 @@ so a change restarts the flow at the stage that it touches.
      - ``flow/backend.mk``
      - ``6_final.gds``
 
-The make targets are ``cts``, ``route``, ``eco``, ``final``, ``gds`` and ``signoff``. Detailed routing and the
-repair after it run on 14 threads and the other stages on ``THREADS`` (8 by default), since a stage repeats
-exactly only at the thread count it was recorded with. ``make grid-drc`` streams the floorplan's grid alone,
+The make targets are ``cts``, ``route``, ``eco``, ``final``, ``gds`` and ``signoff``. Synthesis and every stage
+up to the second detailed route run on 14 threads, and the later stages on ``THREADS`` (8 by default), since a
+stage repeats exactly only at the thread count that it ran with. Each stage names its count as a private
+target variable. A plain target variable is passed on to every prerequisite that the target builds, and before
+release 1.2 that gave the stages ahead of the first detailed route its 14 threads whenever the GDS was built
+(``make place`` alone ran them on 8). Every build of record ran them on 14, so their databases do not change.
+
+A stage depends on the database of the stage before it and on a stamp in ``build/stamps`` that holds the
+checksums of its own scripts, constraints and settings (``scripts/stamp.sh``). Make writes the stamps when it
+reads the makefiles and rewrites one only when a checksum changes, so a checkout laid anew over a finished
+build, which gives every file a new date, leaves the build as it is, and a change to one script rebuilds its
+stage and the stages after it. A changed file that is changed back still counts as a change. ``make grid-drc`` streams the floorplan's grid alone,
 with the memories, tap and end cells, and gives it to the sign-off's deck (runs/grid-stacks). ``make signoff`` builds every stage
 that is out of date, runs the sign-off configuration into ``build/signoff-full`` and then the checks of
 ``scripts/checks.mk`` on the final database. All of them run before the verdict, and any failure fails the target.
@@ -254,3 +263,79 @@ failed on the release flow (Repair on the extracted database), and none recurs h
   and one on the second, both scan enable pins of untouched flops. Every scan enable net therefore loses its
   wires and is routed again from its guides (212 nets). Any other pin that stops an attempt is written to
   ``route_unblock.txt``, and make tries again with that pin's net routed anew, up to six attempts.
+
+Spare cells on the routed block
+-------------------------------
+
+Release 1.2 adds spare cells to the final database of release 1.1 (Specification, Spare cells), so that a
+later change can be made in the metal layers alone. The stages live in ``spares/`` with the targets ``make
+spares``, ``make spare-map``, ``make spares-signoff`` and ``make spares-handoff``, and write
+``build/spares/flow``. No cell of release 1.1 moves. The edit, routing and map stages are new, and pin access,
+extraction, the slew fix and the finish reuse the scripts of ECO 1.
+
+The edit stage (``spares/edit.tcl``) takes the fillers out and plans the clusters on bins of 2 um. A bin is
+free when it lies 0.5 um clear of every memory and a third of its area is not taken by cells. The first
+centres lie on a 12 x 6 grid over the core, each moved to the nearest free bin, and a further centre is added
+beside the cell farthest from any centre until every cell lies within 22 um (Manhattan) of one, which leaves 8
+um of the 30 um bar for the spread of a cluster. Every cluster gets one half cluster of ten gates and one spare
+register, and the rest of about 1% of the cells and 1% of the registers is shared out by the cells and
+registers nearest each centre (largest remainder). The dense units of the south half therefore get two half
+clusters, and the pockets under the memory row one.
+
+The cells of a cluster are laid out in rows of about 3 um around its centre, with a tie cell ahead of every
+few gates, and only they are legalized, with every old cell locked. Each input of a spare gate and the D pin of
+each spare register then go to the nearest TIELOx1 of the same cluster that has fewer than eight loads, so
+the tie nets stay a few microns long. The outputs are left open. Every spare, tie cell and tie net is
+dont_touch, and all of them, with the buffers on the spare registers' scan inputs, carry the prefix
+``spare_``, which ``[frozen].except`` names.
+
+A spare register goes into the chain link of the nearest old scan register, between it and the next register
+of its chain, and takes the clock leaf of that next register when the leaf hangs on a unit's gate and has room
+in its slew (57 ps at SS or less, read from release 1.1's extraction). It is then clocked only while that unit
+works, and its clock pin lies a few microns from a sink that the tree already balances. On the leaf of the
+register before it, a spare whose next register was clocked 31 ps later missed hold by 0.3 ps at FF in the
+first build, since the spare's output drives nothing but that scan input. On the next register's leaf the old
+link's skew falls on the spare's scan input instead, which comes through a BUFx2 as in ECO 1. The spare's scan
+enable pin joins the enable net of the register before it. The chains grow by
+the spare registers near them, and the scan check shifts each at its new length. ``spare_leaves.txt`` in the
+stage folder names each register's leaf, gate, pins and slew, and its neighbours in the chain.
+
+Fillers go back as in ECO 1, and the global router, opened before the first edit, routes the nets whose pins
+changed. Detailed routing (``spares/route.tcl``) narrows ECO 1's rule for DRT-1231: only the scan enable nets
+with a pin within 10 um of a changed net's global route lose their wires, and the retry on any other pin that
+stops an attempt stays.
+
+``make spare-map`` writes the spare list from the final database (``spares/map.tcl``) and gives it to
+``spares/map.py``, which finds for each standard cell the nearest spare of every kind, writes the report
+(``build/spares/spare_map.rst``) and fails when a kind lies beyond 30 um of some cell. ``make spare-map-case``
+runs it on ``tests/cases/spare_map``, a map whose second cluster has no scan flop, and passes only when the
+check fails there on that kind.
+
+Metal-only changes on release 1.2
+---------------------------------
+
+The next change to the block is made on the final database of release 1.2 in the metal layers alone. Its
+sign-off configuration takes that database as ``[frozen].start`` with ``keep = ["ports", "base_layers",
+"pins", "pin_order", "outline"]``, so that every cell, fill included, stays of the same master in the same
+place. The change script therefore creates, removes, resizes and swaps no cell (a flavour swap changes the
+implant layers), runs no placer or repair command, and leaves the fillers in the database.
+
+To take a spare gate into use, the script disconnects each input that the change needs from its tie net and
+connects it to the signal, and connects the open output to its loads. Inputs that the new function does not
+use stay tied low. A logic 1, which an OAI21 used as a NOR2 needs on B, is taken from the output of an unused
+spare with tied inputs (an inverter, NAND2, NOR2 or AND-OR-invert), since a cluster holds no TIEHI. The
+spares of the nearest cluster are taken first, and the spare map gives their names and places.
+
+A spare register is taken into use the same way: D leaves its tie net, and QN drives the new loads besides
+the next register's scan input, so the chains keep their length and order. If it must be clocked by another
+unit, its CLK pin leaves its leaf for a leaf of that unit's gate. The old leaf then loses one sink, and the new
+one gains a clock pin of about 0.6 fF and the wire from the leaf's nearest point, which at 20 um of M2 and M3
+adds about 4 fF, a few ps of slew on that leaf and 1 to 2 ps of arrival at its sinks. The clock report is run
+again at every corner (clock-pin slew, skew, port registers), the chosen leaf needs room under the 60 ps clock
+slew limit, and ``[frozen].except`` names that register for ``clock_tree``.
+
+The wires of every net whose pins change (the signal nets, the tie nets that lose a load, the leaf nets) are
+removed, and the nets are routed as in release 1.2: ``global_route -start_incremental`` before the edits and
+``-end_incremental`` after them, pin access, then ``detailed_route``, whose first passes keep every other
+wire. Hold buffers can come only from the spare buffers, so a hold miss on a changed path is mended with the
+BUFx2 or inverter pairs of the nearest cluster.

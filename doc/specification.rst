@@ -1314,6 +1314,10 @@ Releases
      - b5c54cb
      - ECO 1 on the routed block of release 1.0, the seven-bit detection number, signed off at run eco1-clean
        (setup +4.0 ps at SS, hold +6.3 ps at FF, 79.14 mW at TT)
+   * - 1.2
+     - see README
+     - Spare cells on the routed block of release 1.1, without a change of function, so that the next change can
+       be made in the metal layers alone (Spare cells)
 
 Release 1.1 widens the detection number of the result beat from 4 to 7 bits. A 4-bit number wraps after 16
 detections, which is too soon for a tracker to pair result beats with the detections of one frame. Bits 63 to
@@ -1322,3 +1326,75 @@ the fields of release 1.0 sees the same values. No other field, port, cycle coun
 The change is the one exception to the RTL freeze. It is made as ECO 1 on the routed block of release 1.0,
 with its RTL and bench changes as patches in ``eco/`` that the build applies to a copy, and the frozen RTL of
 release 1.0 still builds and signs off from the same checkout.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the routed block of release 1.1 and changes no function. A change found after
+the base layers are made can then be wired from spares in the metal layers alone, so that only those masks are
+made again.
+
+The kinds follow the logic of ECO 1, whose cones held 21 registers and 79 gates: 19 inverters, 14 NAND2 and 8
+NOR2, 29 AND-OR and OR-AND gates (AO21, OA21, OA211, OAI21, AOI22) and 9 AND and OR gates, and the change also
+needed 24 buffers (21 on scan inputs, 3 at ports). The AND-OR and OR-AND forms are built from their inverting
+cells, an AND or OR from a NAND or NOR and an inverter, and an XOR or XNOR stands in for the parity and compare
+logic that no cell of the other kinds makes cheaply. Every gate is LVT, the block's main flavour, because a
+flavour cannot be changed without the base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each 20 gates
+     - Count
+   * - Inverter
+     - INVx2
+     - 4
+     - 224
+   * - Buffer
+     - BUFx2
+     - 3
+     - 184
+   * - NAND2
+     - NAND2x1
+     - 4
+     - 224
+   * - NOR2
+     - NOR2x1
+     - 2
+     - 112
+   * - AND-OR-invert
+     - AOI21x1, AOI22x1
+     - 2, 1
+     - 112, 40
+   * - OR-AND-invert
+     - OAI21x1
+     - 2
+     - 112
+   * - XOR or XNOR
+     - XOR2x1, XNOR2x1
+     - 1, 1
+     - 72, 40
+   * - Scan register
+     - SDFHx1
+     -
+     - 120
+
+The 1,120 spare gates are 1.0% of the 112,444 standard cells of release 1.1, and the 120 spare registers 1.0%
+of its 11,969 registers. With their 328 tie cells and the 120 buffers on the registers' scan inputs they add
+1,688 cells and 174.3 um² (gates 107.4, registers 43.7, ties 14.4, scan input buffers 8.7), 1.2% of the cell
+area.
+
+The spares stand in clusters of one or more half clusters of ten gates, with one register or more, on free
+sites over the whole standard-cell area. A cluster lies within 22 um of every cell at the plan, so that every
+cell has a spare of each kind within 30 um (Manhattan) in the layout. Clusters are shared out by the cells and
+registers around them, so the lanes and lag gather in the south, the Jacobi unit and the scan unit hold most
+of them. Each input of a spare gate and the D input of each spare register are tied low by a TIELOx1 of the same
+cluster with at most eight loads, and every output is left open. A spare register joins the scan chain of the nearest old
+register, right after it, and is clocked from the leaf of the register that follows it in the chain when that
+leaf hangs on a unit's gate and has room in its slew, so it toggles only while that unit works.
+
+Spare cells, their tie cells and the scan input buffers of the spare registers are named with the prefix
+``spare_`` followed by the cluster and the kind (``spare_c14_nand2_3``), and every spare is dont_touch. The
+spare map (Backend, Spare cells on the routed block) lists them with their places and tie nets.
