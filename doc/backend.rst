@@ -301,7 +301,8 @@ the spare registers near them, and the scan check shifts each at its new length.
 stage folder names each register's leaf, gate, pins and slew, and its neighbours in the chain.
 
 Fillers go back as in ECO 1, and the global router, opened before the first edit, routes the nets whose pins
-changed. Detailed routing (``spares/route.tcl``) narrows ECO 1's rule for DRT-1231: only the scan enable nets
+changed. These two steps repeat the code of ``eco/edit.tcl`` rather than share it, since a change to that
+script would rebuild release 1.1. Detailed routing (``spares/route.tcl``) narrows ECO 1's rule for DRT-1231: only the scan enable nets
 with a pin within 10 um of a changed net's global route lose their wires, and the retry on any other pin that
 stops an attempt stays.
 

@@ -38,9 +38,13 @@ Targets
    * - ``scan-shift``
      - ``SCAN_DB``
      - Every chain shifts a pattern from ``scan_in`` to ``scan_out`` in exactly its length
+   * - ``spare-map``
+     - release 1.2's final database
+     - Every standard cell within 30 um (Manhattan) of a spare of each kind: inverter, buffer, NAND2, NOR2,
+       AND-OR-invert, OR-AND-invert, XOR or XNOR, scan register
    * - ``checks``
      -
-     - All of the above
+     - All of the above except ``spare-map``, which ``make spares-signoff`` runs
 
 The database variables default to the flow's own databases in ``build/flow``: ``2_floorplan.odb`` for
 ``STARTING_DB`` and ``6_final.odb`` for the others. ``CLOCK_DB`` can name the database after clock tree
@@ -141,6 +145,16 @@ into all eight chains for the length of the longest chain and 200 cycles more. E
 must equal the bit shifted in a chain length earlier, inverted when the chain inverts, so each chain compares at
 least 200 bits. Capture, the clock gates' functional enables and any timing are not checked.
 
+Spare map
+---------
+
+``spares/map.tcl`` writes every spare of the final database with its kind, cell, place, cluster, region and tie
+net, and the centre and region of every other standard cell, taps and fill left out. ``spares/map.py`` takes
+for each cell the nearest spare of each kind, fails when one lies beyond 30 um, and writes the report with the
+largest distance of each kind, the spares of each region and the list of spares. A region is that of the
+nearest cell of release 1.1 in the spare's row. ``--drop-cluster N`` leaves a cluster out of the map, to see the
+check fail, and an unreadable input, a missing column or an unknown kind fails it too.
+
 Test cases
 ----------
 
@@ -163,3 +177,6 @@ the check fail.
      - One flop's ``SI`` opened, which the trace finds
    * - ``tests/cases/scan_shift_held_enable.tcl``
      - One flop's ``SE`` tied low, which only the simulation finds
+   * - ``tests/cases/spare_map`` (``make spare-map-case``)
+     - A map of two clusters whose second has no scan register, given to ``spares/map.py`` directly; the target
+       passes only when the check fails on the scan register

@@ -7,7 +7,8 @@ import klayout.lay as lay
 gds, spare_map, png = sys.argv[1], sys.argv[2], sys.argv[3]
 
 # the routing of M3 to M7, dimmed, and each spare as a 2 um mark: gates in
-# white, registers in yellow, ties in cyan
+# white, registers in yellow, and ties in cyan as smaller marks, each drawn over
+# the one before
 layout = db.Layout()
 layout.read(gds)
 top = layout.top_cell()
@@ -18,11 +19,12 @@ with open(spare_map, newline="") as handle:
         if row["kind"] == "scan_buffer":
             continue
         x, y = float(row["x_um"]), float(row["y_um"])
-        top.shapes(marks[kind]).insert(db.DBox(x - 1.0, y - 1.0, x + 1.0, y + 1.0))
+        half = 0.6 if kind == "tie" else 1.0
+        top.shapes(marks[kind]).insert(db.DBox(x - half, y - half, x + half, y + half))
 layout.write(png + ".gds")
 
 colours = {30: 0x1f5725, 40: 0x6c4d15, 50: 0x6c221d, 60: 0x53306c, 70: 0x155c5c, 235: 0xb0b0b0,
-           1000: 0xffffff, 1001: 0xffe000, 1002: 0x00e0ff}
+           1002: 0x00e0ff, 1000: 0xffffff, 1001: 0xffe000}
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")

@@ -133,15 +133,18 @@ The test command is `make ci`, which CI calls through `.ci/run`. It runs the mod
 command on the design description, the bench and its mutants for release 1.0 and again for the changed RTL of
 release 1.1 (`make eco-function`), the wrap test of the detection number (`make eco-unit`), the flow through
 global placement with its failure checks, the early sign-off on the placed database, and the floorplan and scan
-check. `make signoff`
-rebuilds every stage and runs the whole sign-off with the project's own scripts. Detailed routing and the
-repair on the routed database run on 14 threads and every other stage on 8 (`THREADS`), the counts of the
-recorded runs. A `THREADS=` on the make command line also overrides the routing stages' 14, so it must be left
-out to repeat a recorded run. `make grid-drc` gives the power grid alone to the sign-off's deck, and `make
-handoff` writes the hand-off views and loads each back. `make eco-signoff` builds release 1.0's final database
-if it is missing, makes ECO 1 on it and signs off the ECO block with the project's own scripts, and `make
-eco-handoff` writes and loads back the ECO block's views. Make judges the stages by file dates, so in a checkout
-laid anew over an existing build it rebuilds from synthesis unless the netlist is named with `-o`.
+check, and the spare map check on its failing case (`make spare-map-case`). `make signoff`
+rebuilds every stage and runs the whole sign-off with the project's own scripts. Synthesis and every stage up to
+the second detailed route run on 14 threads and every later stage on 8 (`THREADS`), the counts of the recorded
+runs. A `THREADS=` on the make command line overrides them all, so it must be left out to repeat a recorded
+run. `make grid-drc` gives the power grid alone to the sign-off's deck, and `make handoff` writes the hand-off
+views and loads each back. `make eco-signoff` builds release 1.0's final database if it is missing, makes ECO 1
+on it and signs off the ECO block with the project's own scripts, and `make eco-handoff` writes and loads back
+the ECO block's views. `make spares-signoff` builds releases 1.0 and 1.1 where they are missing, adds the spare
+cells, checks the spare map and signs off release 1.2 with every own check, and `make spares-handoff` writes and
+loads back its views. Each stage depends on a stamp of its own inputs' checksums (doc/backend.rst), so a
+checkout laid anew over a finished build rebuilds nothing, and a changed script rebuilds its stage and the
+stages after it.
 
 ## Tools
 
@@ -161,6 +164,8 @@ Debian packages of the last three where they are missing.
 | tests/unit/ | unit and integration harnesses of the RTL |
 | flow/ | synthesis settings, constraints by mode and the Tcl stages after synthesis |
 | scripts/ | the project's own checks of the targets that the sign-off command does not measure |
+| eco/ | ECO 1 (release 1.1): the RTL and bench patches and the stages on release 1.0's routed database |
+| spares/ | release 1.2: the spare cell stages on release 1.1's routed database, the spare map and its check |
 | signoff/ | the sign-off configuration, the locked limits and the list of open items |
 | runs/ | the table of runs and their records |
 | doc/ | specification, interface, design review, verification and checks |
