@@ -315,3 +315,21 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 0
      - 14,782
      - eco1-clean
+   * - spares-dev
+     - release 1.2 spare stages on release 1.1's final database, development builds, partial sign-offs
+     - +2
+     - 0
+     - +6
+     - 0
+     - –
+     - 14,956
+     - spares-dev
+   * - spares-clean
+     - releases 1.0, 1.1 and 1.2 from a clean checkout, whole sign-off of 1.1 (pass) and 1.2 (one M6 marker)
+     - +2
+     - 0
+     - +6
+     - 0
+     - 1
+     - 14,956
+     - spares-clean

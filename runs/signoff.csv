@@ -31,3 +31,19 @@ eufaula_doa-eco1,setup_slack_ns,0.004025
 eufaula_doa-eco1,synth_cells,105782
 eufaula_doa-eco1,timed_endpoints,61819
 eufaula_doa-eco1,wire_length_um,738419
+eufaula_doa-spares,bench_detection_cycles,24566
+eufaula_doa-spares,bench_lanes,2
+eufaula_doa-spares,cell_area_um2,14956.4
+eufaula_doa-spares,core_area_um2,33451.9
+eufaula_doa-spares,cycles_per_detection_at_3_lanes,16377.3
+eufaula_doa-spares,die_area_um2,34295.8
+eufaula_doa-spares,die_aspect_ratio,2
+eufaula_doa-spares,excepted_endpoints,0
+eufaula_doa-spares,exceptions,1
+eufaula_doa-spares,hold_slack_ns,0.005953
+eufaula_doa-spares,period_ns,0.938
+eufaula_doa-spares,power_mw,79.259
+eufaula_doa-spares,setup_slack_ns,0.002187
+eufaula_doa-spares,synth_cells,105782
+eufaula_doa-spares,timed_endpoints,62179
+eufaula_doa-spares,wire_length_um,740877

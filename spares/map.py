@@ -8,6 +8,7 @@ the bar from some cell, or when an input cannot be read.
 """
 import argparse
 import csv
+import os
 import sys
 
 import numpy
@@ -111,7 +112,7 @@ def write_report(path, source, spares, cells, results):
         "Spare map",
         "=========",
         "",
-        f"Read from {source}. {len(spares)} cells, {len({row['cluster'] for row in spares})} clusters. "
+        f"Read from {os.path.basename(source)}. {len(spares)} cells, {len({row['cluster'] for row in spares})} clusters. "
         f"Distances are Manhattan, from the centre of each of the block's {len(cells)} other standard cells "
         f"to the centre of the nearest spare of each kind; the bar is {BAR_UM:.0f} um.",
         "",
