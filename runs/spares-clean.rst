@@ -1,7 +1,7 @@
 Release 1.2 from a clean checkout
 =================================
 
-Commit ab8ae19 was cloned into a new folder, ``build`` was made a link to a new empty folder, and the run was::
+Commit ab8ae19 was cloned at 23:26 into a new folder, ``build`` was made a link to a new empty folder, and the run was::
 
     make spares-signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 CHECK_THREADS=4
 
@@ -90,6 +90,10 @@ again beside its markers.
 
 Own checks on release 1.2: FOURSTATE PASS; clock report at SS, TT and FF in both modes (insertion 308.2 ps,
 skew 27.4 ps over 12,089 registers, taps within 3.4 ps, worst clock pin 55.7, 53.0 and 54.3 ps, port registers
--11.2 ps at SS); the results of SLVT, utilization, slices and scan shift are in the README's table.
+-11.2 ps at SS); SLVT 25.1% of 114,132 cells; utilization 53.9% at the start and 57.9% final; slices 0.000 um
+(1,644 registers); SCAN PASS on all 8 chains at their new lengths, 1,500 to 1,519 registers (12,089 in all).
+
+The make exited 2, because the sign-off of release 1.2 failed, after 3 h 22 min 57 s, with a peak of 42.4 GB
+resident (release 1.0's detailed routes).
 
 Not run: ``make spares-handoff``, and the deck on windows beyond the sign-off's sample.

@@ -5,7 +5,7 @@ These builds ran the stages of ``spares/`` on the final database of release 1.1 
 threads, while the stages were written. The first ran in the project's build folder and the second in a copy
 of it with its own ``build/spares``. Their figures come from the stages' logs, the flow's timing at the fix
 stage (release 1.1's per-layer estimates on the stage's own extraction) and partial sign-offs
-(``signoff run signoff/eufaula_doa-spares.toml --only ...``). Run spares-clean gives the signed-off figures.
+(``signoff run signoff/eufaula_doa-spares.toml --only ...``). Run spares-clean gives the sign-off figures.
 
 First build
 -----------

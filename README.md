@@ -151,8 +151,10 @@ between `_087317_`, a net of release 1.1 that the router laid again beside the c
 | Cells removed, resized, moved | 0, 0, 0 |
 | Nets rerouted | 1,693 (872 with changed pins, 137 scan enable nets within 10 um of a change, 1 that stopped the router, 683 laid again by the router beside its markers) |
 
-Open: the routing marker above; `make spares-handoff` has not been run; the deck runs on the sign-off's sample
-of windows. The SLVT share, slices and scan shift of release 1.2 are in runs/spares-clean.rst.
+Every own check passed on release 1.2 in that run: FOURSTATE, the clock report above, SLVT 25.1% of 114,132
+cells, slices 0.000 um, and SCAN PASS on all 8 chains at their new lengths (1,500 to 1,519 registers, 12,089
+in all). Open: the routing marker above; `make spares-handoff` has not been run; the deck runs on the
+sign-off's sample of windows.
 
 ## RTL freeze
 
