@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Spare map report and its distance check.
-
-Reads the spare list and the block's cells written by spares/map.tcl, finds
-for every cell the nearest spare of each kind (Manhattan distance between
-cell centres), writes the report, and exits 1 when a kind is farther than
-the bar from some cell, or when an input cannot be read.
-"""
 import argparse
 import csv
 import os
