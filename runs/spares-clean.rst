@@ -11,6 +11,11 @@ was fast-forwarded to 17e21a6, which changes only ``signoff/eufaula_doa-spares.t
 makefiles before, and the make was not stopped. ``make eco-signoff`` ran in the same folder from 01:32, once
 release 1.1's final database was built (``SIGNOFF_JOBS=4 CHECK_THREADS=2``), and exited 0 after 3,814 s.
 
+``spares-clean.png`` shows the spares over the routed layout of this run (``spares/map_image.py``): gates
+white, registers yellow, tie cells cyan, on M3 to M7.
+
+.. image:: spares-clean.png
+
 Builds
 ------
 
