@@ -61,6 +61,29 @@ dict for {reason count} $reasons {
   puts "spares_route: $count old nets routed again, $reason"
 }
 
+# The clock trunk's rule (flow/scripts/cts.tcl) is three times the minimum
+# width on M6 and M7 with twice the minimum spacing, 0.064 um. The layers'
+# spacing table asks 0.072 um beside a wire wider than 0.033 um, and the
+# router holds a rule net to the rule's own spacing alone: in run
+# spares-clean it laid an old net 0.064 um beside the M6 trunk, which the
+# sign-off marked. The rule's spacing is raised to the table's value for its
+# width before routing. Release 1.0's full route left no such gap, and the
+# trunk keeps its cells and places.
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  puts "spares_route: no clock_trunk rule in the database"
+  exit 1
+}
+foreach name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set rule [$trunk_rule getLayerRule $layer]
+  set table [$layer getSpacing [$rule getWidth] 0]
+  if {[$rule getSpacing] < $table} {
+    puts "spares_route: clock_trunk spacing on $name [microns [$rule getSpacing]] -> [microns $table] um, the table's value for its width [microns [$rule getWidth]] um"
+    $rule setSpacing $table
+  }
+}
+
 file mkdir $stage_dir/reports
 detailed_route -no_pin_access -output_drc $stage_dir/reports/2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $stage_dir/reports/2_route_antennas.rpt
