@@ -61,31 +61,55 @@ dict for {reason count} $reasons {
   puts "spares_route: $count old nets routed again, $reason"
 }
 
-# The clock trunk's rule (flow/scripts/cts.tcl) is three times the minimum
-# width on M6 and M7 with twice the minimum spacing, 0.064 um. The layers'
-# spacing table asks 0.072 um beside a wire wider than 0.033 um, and the
-# router holds a rule net to the rule's own spacing alone: in run
-# spares-clean it laid an old net 0.064 um beside the M6 trunk, which the
-# sign-off marked. The rule's spacing is raised to the table's value for its
-# width before routing. Release 1.0's full route left no such gap, and the
-# trunk keeps its cells and places.
-set trunk_rule [[block] findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-  puts "spares_route: no clock_trunk rule in the database"
-  exit 1
-}
-foreach name {M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  set rule [$trunk_rule getLayerRule $layer]
-  set table [$layer getSpacing [$rule getWidth] 0]
-  if {[$rule getSpacing] < $table} {
-    puts "spares_route: clock_trunk spacing on $name [microns [$rule getSpacing]] -> [microns $table] um, the table's value for its width [microns [$rule getWidth]] um"
-    $rule setSpacing $table
+# The clock trunk and H-tree nets carry the rule clock_trunk, 0.096 um wide
+# on M6 and M7 (flow/scripts/cts.tcl). The detailed router reads such a
+# net's wires from the database at the layer's width of 0.032 um, so it
+# takes a gap of 0.064 um beside the trunk for 0.096, where the layers'
+# spacing table asks 0.072 (run spares-clean: one old net laid again there,
+# the sign-off's only marker; raising the rule's spacing to 0.072 left that
+# wire as it was). The router does read a RECT at its drawn size, so for the
+# route the rule nets' wires on M6 and M7 are given RECTs at the rule's width,
+# as the sign-off's routing check reads them, and afterwards their wires are
+# read back as they were. The stage stops if the router changed a rule net.
+set trunk_nets {}
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
   }
 }
+set trunk_script $::env(PROJECT_ROOT)/spares/trunk_def.py
+write_def $stage_dir/2_route_in.def
+puts [exec python3 $trunk_script write $stage_dir/2_route_in.def $stage_dir/trunk_wires.def \
+  $stage_dir/trunk_rects.def --layers M6 M7]
+file delete $stage_dir/2_route_in.def
+proc read_trunk {nets path} {
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  read_def -floorplan_initialize $path
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      puts "spares_route: [$net getName] has no wire after reading $path"
+      exit 1
+    }
+  }
+}
+read_trunk $trunk_nets $stage_dir/trunk_rects.def
+puts "spares_route: [llength $trunk_nets] rule nets read with RECTs at the rule's width"
 
 file mkdir $stage_dir/reports
 detailed_route -no_pin_access -output_drc $stage_dir/reports/2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $stage_dir/reports/2_route_antennas.rpt
+
+write_def $stage_dir/2_route_out.def
+if {[catch {exec python3 $trunk_script compare $stage_dir/2_route_out.def $stage_dir/trunk_rects.def} result]} {
+  puts $result
+  puts "spares_route: the router changed a rule net"
+  exit 1
+}
+puts $result
+file delete $stage_dir/2_route_out.def
+read_trunk $trunk_nets $stage_dir/trunk_wires.def
+puts "spares_route: rule nets read back with their wires as they were"
 
 write_db $stage_dir/2_route.odb

@@ -23,7 +23,7 @@ $(SPARES_STAGES)/1_access.odb: $(SPARES_STAGES)/1_edit.odb $(call inputs,spares_
 
 # Detailed routing of the changed nets. An attempt that stops on a pin with
 # no access point (DRT-1231) names that pin for the next one.
-$(SPARES_STAGES)/2_route.odb: $(SPARES_STAGES)/1_access.odb $(call inputs,spares_2_route,$(PROJECT_ROOT)/spares/route.tcl $(COMMON))
+$(SPARES_STAGES)/2_route.odb: $(SPARES_STAGES)/1_access.odb $(call inputs,spares_2_route,$(PROJECT_ROOT)/spares/route.tcl $(PROJECT_ROOT)/spares/trunk_def.py $(COMMON))
 	@mkdir -p $(SPARES_STAGES)/logs
 	rm -f $(SPARES_STAGES)/route_unblock.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
