@@ -114,3 +114,22 @@ spare-map-case:
 	@echo "spare-map-case: the check fails on the scan flop, as it must"
 
 .PHONY: spare-map-case
+
+# The spares route's rule-net check fails on a moved trunk wire, and its
+# RECTs at the rule's width are those of the hand-written reference.
+TRUNK_CASE = tests/cases/trunk_def
+
+trunk-def-case:
+	@mkdir -p $(BUILD_DIR)/trunk_def_case
+	@$(PYTHON) $(PROJECT_ROOT)/spares/trunk_def.py write $(TRUNK_CASE)/wires.def \
+	  $(BUILD_DIR)/trunk_def_case/wires.def $(BUILD_DIR)/trunk_def_case/rects.def --layers M6 M7
+	@$(PYTHON) $(PROJECT_ROOT)/spares/trunk_def.py compare $(BUILD_DIR)/trunk_def_case/rects.def $(TRUNK_CASE)/reference.def
+	@if $(PYTHON) $(PROJECT_ROOT)/spares/trunk_def.py compare $(TRUNK_CASE)/moved.def $(TRUNK_CASE)/reference.def \
+	  > $(BUILD_DIR)/trunk_def_case/moved.log 2>&1; then \
+	  cat $(BUILD_DIR)/trunk_def_case/moved.log; echo "trunk-def-case: the compare passed a moved trunk wire"; exit 1; \
+	fi
+	@grep -q '^trunk_def: clock_h2_0_out has other wires' $(BUILD_DIR)/trunk_def_case/moved.log || \
+	  { cat $(BUILD_DIR)/trunk_def_case/moved.log; echo "trunk-def-case: the compare failed for another reason"; exit 1; }
+	@echo "trunk-def-case: the compare fails on the moved trunk wire, as it must"
+
+.PHONY: trunk-def-case
