@@ -115,12 +115,16 @@ def rect_for(line, layers, widths):
 
 def shapes(routing):
     """The routing lines of a net as a sorted list, in one spelling: the first
-    line without '+ ROUTED', spaces collapsed, no ';'."""
+    line without '+ ROUTED', spaces collapsed, no ';', and no TAPER on a RECT,
+    whose size is drawn (the router writes the RECTs of a net that it laid
+    again as TAPER)."""
     lines = []
     for line in routing:
         text = " ".join(line.rstrip(" ;").split())
         if text.startswith("+ ROUTED "):
             text = "NEW " + text[len("+ ROUTED "):]
+        if " RECT " in text:
+            text = text.replace(" TAPER ", " ", 1)
         lines.append(text)
     return sorted(lines)
 
