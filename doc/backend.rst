@@ -114,6 +114,9 @@ of one name cannot both be read from the Verilog netlist.
 The trunk and H-tree nets carry the rule ``clock_trunk``, at three times the width of M6 and M7 (0.096 um) and
 twice their spacing (0.064 um). The width is an odd multiple of the layers' width, since the deck marks an even
 multiple (M6.W.3 and M7.W.3: 12 markers on the double-width trunk of run route-grid). Every clock net above the leaves is routed on M6 and M7.
+The layers' spacing table asks 0.072 um beside a wire of that width. The sign-offs of releases 1.0 and 1.1
+found no gap below it; an incremental route on a routed database does not see the trunk at its width, which
+release 1.2's route stage allows for (Spare cells on the routed block, below).
 
 Repair
 ------
@@ -306,6 +309,18 @@ script would rebuild release 1.1. Detailed routing (``spares/route.tcl``) narrow
 with a pin within 10 um of a changed net's global route lose their wires, and the retry on any other pin that
 stops an attempt stays.
 
+In run spares-clean the router laid one old net 0.064 um beside the M6 trunk, where the layers' spacing table
+asks 0.072 um for the trunk's 0.096 um width: the one marker of that sign-off. The router's own check, run on
+that database, finds nothing there; run on the same database with the trunk's wires given RECTs at the rule's
+width, it finds the marker (runs/spares-dev.rst, Trunk builds). So the router reads a rule
+net's wire from the database narrower than the rule, and takes 0.064 um for enough. Raising the rule's spacing
+to 0.072 um did not change that wire. The route stage therefore writes the ten rule
+nets (trunk and H-tree) to a small DEF, gives each of their M6 and M7 wires a RECT at the rule's width, as the
+sign-off's routing check reads them, and reads them back before ``detailed_route``; the router reads a RECT at
+its drawn size. After the route it compares the rule nets with that file and stops if the router changed one,
+then reads their wires back as they were (``spares/trunk_def.py``; ``make trunk-def-case`` shows the compare
+failing on a moved trunk wire). Release 1.2's trunk keeps the wires of release 1.1.
+
 ``make spare-map`` writes the spare list from the final database (``spares/map.tcl``) and gives it to
 ``spares/map.py``, which finds for each standard cell the nearest spare of every kind, writes the report
 (``build/spares/spare_map.rst``) and fails when a kind lies beyond 30 um of some cell. ``make spare-map-case``
@@ -338,5 +353,6 @@ slew limit, and ``[frozen].except`` names that register for ``clock_tree``.
 The wires of every net whose pins change (the signal nets, the tie nets that lose a load, the leaf nets) are
 removed, and the nets are routed as in release 1.2: ``global_route -start_incremental`` before the edits and
 ``-end_incremental`` after them, pin access, then ``detailed_route``, whose first passes keep every other
-wire. Hold buffers can come only from the spare buffers, so a hold miss on a changed path is mended with the
+wire, with the trunk's wires read as RECTs at the rule's width during the route and read back after it, as in
+``spares/route.tcl``. Hold buffers can come only from the spare buffers, so a hold miss on a changed path is mended with the
 BUFx2 or inverter pairs of the nearest cluster.

@@ -81,3 +81,41 @@ for every kind. ``make spare-map-case`` fails the check on ``tests/cases/spare_m
 
 Not run on the development builds: the full sign-off of the second build, its own checks (clock report, scan
 shift, four-state, SLVT, utilization, slices) and power. Run spares-clean runs them all.
+
+Trunk builds
+------------
+
+Run spares-clean failed its sign-off on one marker: M6 spacing between ``_087317_``, an old net that the router
+laid again, and the H-tree net ``clock_h2_0_out``. The trunk wire is 0.096 um wide (the rule ``clock_trunk``),
+the net's wire lay 0.064 um from it, and the layers' spacing table asks 0.072 um beside a wire wider than
+0.033 um. These builds ran the spares route and the stages after it again in a copy of that run's build folder
+(releases 1.0 and 1.1, and the spares' edit and pin access stages, as built there), each route given the pin of
+the first attempt's DRT-1231 from the start, at 8 threads.
+
+*Rule spacing* (commit 3cacd33). The rule's spacing on M6 and M7 was 0.064 um, twice the layers' minimum, below
+the table's 0.072 for its width; the route stage raised it to 0.072 before routing. The route converged in the
+same 14 passes with the same violation counts as spares-clean's (8,246 after the first, 1 from the eighth to the
+thirteenth), 16 minutes, 18.7 GB, and ``_087317_`` came out with the same wire, byte for byte in the DEF. The
+router's own check (``drt::check_drc``) in a box of 4 x 3 um around the marker found nothing on that database;
+on the same database with the ten rule nets' M6 and M7 wires read back with a RECT at the rule's width, as the
+sign-off's routing check reads them, it found the marker, at the sign-off's place::
+
+    violation type: Metal Spacing
+        srcs: net:_087317_ net:clock_h2_0_out
+        bbox = (56.3410, 33.4080) - (56.7480, 33.4720) on Layer M6
+
+So the router reads a rule net's wire from the database narrower than the rule and holds the trunk to the
+layer's spacing for a narrow wire; the rule's spacing does not enter. The raise was taken out again. Writing the
+rule nets to DEF, reading them back with the RECTs and back again without them gave the same wires as release
+1.1's final DEF for all ten nets.
+
+*RECTs* (commit 1a02d33). The stage gives the trunk's wires RECTs at the rule's width for the route, compares
+the rule nets after it and reads their wires back as they were (``spares/trunk_def.py``). The route converged
+in 14 passes (8,237 violations after the first), but the stage stopped on its compare: the router had laid
+``clock_trunk_1_out`` and ``clock_trunk_2_out`` again with the same paths and RECTs, and wrote the RECTs with
+the mark TAPER, which the compare counted as a change.
+
+*RECTs, TAPER not compared* (commit 05c79ef). The compare leaves out a RECT's TAPER mark, whose size is drawn.
+The route converged in 14 passes (8,237, 1,799, 1,396, 242, 35, 15, 15, then 1 until the thirteenth and 0),
+18 minutes beside other runs, 18.9 GB at peak; the compare passed and the rule nets were read back with their
+old wires. ``drt::check_drc`` with the RECTs in the same box found no marker.
