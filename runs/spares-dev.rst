@@ -119,3 +119,14 @@ the mark TAPER, which the compare counted as a change.
 The route converged in 14 passes (8,237, 1,799, 1,396, 242, 35, 15, 15, then 1 until the thirteenth and 0),
 18 minutes beside other runs, 18.9 GB at peak; the compare passed and the rule nets were read back with their
 old wires. ``drt::check_drc`` with the RECTs in the same box found no marker.
+
+``make`` then built the extraction, fix, finish and GDS stages on that route. The fix stage found no slew to
+mend (flow timing: setup +2.5 ps at SS, hold +3.4 ps at FF, func), the ten rule nets have the same wires in the
+final DEF as in release 1.1's, and ``_087317_`` has a wire other than both spares-clean's and release 1.1's.
+``signoff run signoff/eufaula_doa-spares.toml --only routing`` on this build found no marker; it failed only on
+the pending row of spares-clean's marker, which had nothing left under it::
+
+    FAIL  routing      6 of 7 items passed, 476 s
+            fail pending/rules/Metal_Spacing/M6: nothing fails under the pending row eufaula_doa-spares:routing:rules/Metal_Spacing/M6: remove the row
+
+The row was removed (commit c7594fb).
