@@ -155,6 +155,15 @@ largest distance of each kind, the spares of each region and the list of spares.
 nearest cell of release 1.1 in the spare's row. ``--drop-cluster N`` leaves a cluster out of the map, to see the
 check fail, and an unreadable input, a missing column or an unknown kind fails it too.
 
+Clock trunk in the spares route
+-------------------------------
+
+The spares route stage (``spares/route.tcl``) gives the rule nets' M6 and M7 wires RECTs at the rule's width
+for the router and reads their old wires back after it (doc/backend.rst, Spare cells on the routed block).
+``spares/trunk_def.py compare`` stops the stage when the rule nets' wires after the route differ from those it
+gave the router, as sorted lines in one spelling; a RECT's TAPER mark is not compared, since its size is drawn.
+A DEF without a rule net, DESIGN or UNITS line fails it too.
+
 Test cases
 ----------
 
@@ -180,3 +189,7 @@ the check fail.
    * - ``tests/cases/spare_map`` (``make spare-map-case``)
      - A map of two clusters whose second has no scan register, given to ``spares/map.py`` directly; the target
        passes only when the check fails on the scan register
+   * - ``tests/cases/trunk_def`` (``make trunk-def-case``)
+     - ``moved.def``: the trunk net of ``reference.def`` with its long M6 wire and RECT 0.064 um higher; the
+       target passes only when the compare fails on that net, and only when ``write`` gives ``wires.def`` the
+       RECTs of ``reference.def``

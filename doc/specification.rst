@@ -1315,10 +1315,10 @@ Releases
      - ECO 1 on the routed block of release 1.0, the seven-bit detection number, signed off at run eco1-clean
        (setup +4.0 ps at SS, hold +6.3 ps at FF, 79.14 mW at TT)
    * - 1.2
-     - see README
+     - 05c79ef
      - Spare cells on the routed block of release 1.1, without a change of function, so that the next change can
-       be made in the metal layers alone (Spare cells); not signed off at run spares-clean, which failed on one
-       M6 spacing marker (setup +2.2 ps at SS, hold +6.0 ps at FF, 79.26 mW at TT)
+       be made in the metal layers alone (Spare cells), signed off at run spares-trunk (setup +2.5 ps at SS,
+       hold +5.9 ps at FF, 79.26 mW at TT)
 
 Release 1.1 widens the detection number of the result beat from 4 to 7 bits. A 4-bit number wraps after 16
 detections, which is too soon for a tracker to pair result beats with the detections of one frame. Bits 63 to
@@ -1392,7 +1392,7 @@ sites over the whole standard-cell area. A cluster lies within 22 um of every ce
 cell has a spare of each kind within 30 um (Manhattan) in the layout. Clusters are shared out by the cells and
 registers around them, so the regions with the most cells hold the most spares: the lanes (51 inverters, 20
 scan registers), the lag gather (42, 18) and the CORDIC unit (32, 19), then the matrix build, Jacobi and scan
-units (the spare map, run spares-clean). Each input of a spare gate and the D input of each spare register are tied low by a TIELOx1 of the same
+units (the spare map, runs spares-clean and spares-trunk). Each input of a spare gate and the D input of each spare register are tied low by a TIELOx1 of the same
 cluster with at most eight loads, and every output is left open. A spare register joins the scan chain of the nearest old
 register, right after it, and is clocked from the leaf of the register that follows it in the chain when that
 leaf hangs on a unit's gate and has room in its slew, so it toggles only while that unit works.

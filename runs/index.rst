@@ -333,3 +333,12 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 1
      - 14,956
      - spares-clean
+   * - spares-trunk
+     - releases 1.0, 1.1 and 1.2 from a clean checkout, the trunk read at its width in the spares route, whole sign-off of 1.1 and 1.2 (both pass)
+     - +2
+     - 0
+     - +6
+     - 0
+     - 0
+     - 14,956
+     - spares-trunk

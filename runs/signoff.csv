@@ -40,10 +40,10 @@ eufaula_doa-spares,die_area_um2,34295.8
 eufaula_doa-spares,die_aspect_ratio,2
 eufaula_doa-spares,excepted_endpoints,0
 eufaula_doa-spares,exceptions,1
-eufaula_doa-spares,hold_slack_ns,0.005953
+eufaula_doa-spares,hold_slack_ns,0.005944
 eufaula_doa-spares,period_ns,0.938
-eufaula_doa-spares,power_mw,79.259
-eufaula_doa-spares,setup_slack_ns,0.002187
+eufaula_doa-spares,power_mw,79.2591
+eufaula_doa-spares,setup_slack_ns,0.002517
 eufaula_doa-spares,synth_cells,105782
 eufaula_doa-spares,timed_endpoints,62179
-eufaula_doa-spares,wire_length_um,740877
+eufaula_doa-spares,wire_length_um,740878

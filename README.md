@@ -16,7 +16,7 @@ clone had no locked copy beside it. `signoff run --release` on the same build, w
 then gave SIGNOFF PASS with 29 checks passed, the lock compared and every figure within the record of
 runs/signoff.csv. The run's final database, DEF and netlist are byte-identical to those of run route-trunk, and
 its GDS and SPEF differ from them only in their dates. signoff/pending is empty. runs/signoff-clean.rst is the
-record, and runs/index.rst has the table of runs. Release 1.1, ECO 1 on that block, is signed off at run eco1-clean (Release 1.1 below). Release 1.2 adds spare cells to it and is not signed off yet: one routing marker stays open (Release 1.2 below).
+record, and runs/index.rst has the table of runs. Release 1.1, ECO 1 on that block, is signed off at run eco1-clean (Release 1.1 below). Release 1.2 adds spare cells to it and is signed off at run spares-trunk (Release 1.2 below).
 
 The figures below are from run signoff-clean (commit 6ad3ddd) unless the Run column names another source.
 
@@ -119,26 +119,28 @@ lives in project models of two kit cells under the sign-off's `[sim]` entry, whi
 
 Release 1.2 adds spare cells to the routed block of release 1.1 and changes no function, so that the next
 change can be made in the metal layers alone (doc/specification.rst, Spare cells; doc/backend.rst, Metal-only
-changes on release 1.2). It is not signed off: run spares-clean failed on one routing marker, listed in
-`signoff/pending`, and its commit is named here once it passes. The spares are 1,120 LVT gates (224 INVx2, 184
-BUFx2, 224 NAND2x1, 112 NOR2x1, 112 AOI21x1, 40 AOI22x1, 112 OAI21x1, 72 XOR2x1, 40 XNOR2x1) and 120 SDFHx1
-scan registers, 1.0% of the cells and of the registers, in 72 clusters over the standard-cell area, with 328
-tie cells and 120 scan input buffers: 1,688 cells and 174.3 um², 1.2% of the cell area. Every cell of the block
-has a spare of each kind within 22.4 um at most (Manhattan, bar 30 um; doc/spare_map.rst, run spares-clean).
+changes on release 1.2). It is signed off at run spares-trunk, commit 05c79ef, whose clone was fast-forwarded
+during the run to c7594fb, which only empties `signoff/pending` (runs/spares-trunk.rst); later commits change
+documents and tests only. The spares are 1,120 LVT gates (224 INVx2, 184 BUFx2, 224 NAND2x1, 112 NOR2x1, 112
+AOI21x1, 40 AOI22x1, 112 OAI21x1, 72 XOR2x1, 40 XNOR2x1) and 120 SDFHx1 scan registers, 1.0% of the cells and
+of the registers, in 72 clusters over the standard-cell area, with 328 tie cells and 120 scan input buffers:
+1,688 cells and 174.3 um², 1.2% of the cell area. Every cell of the block has a spare of each kind within
+22.4 um at most (Manhattan, bar 30 um; doc/spare_map.rst, run spares-trunk).
 
-Run spares-clean built releases 1.0, 1.1 and 1.2 with one `make spares-signoff` from a clean checkout and an
-empty build folder (runs/spares-clean.rst). Releases 1.0 and 1.1 came out byte-identical to run eco1-clean, and
-`make eco-signoff` in the same folder gave SIGNOFF PASS with every figure of release 1.1 above repeated. The
-sign-off of release 1.2 gave SIGNOFF FAIL with 27 checks passed and one failed: routing, one M6 spacing marker
-between `_087317_`, a net of release 1.1 that the router laid again beside the changes, and the clock trunk.
+Run spares-trunk built releases 1.0, 1.1 and 1.2 with one `make spares-signoff` from a clean checkout and an
+empty build folder in 3 h 19 min 52 s (peak 42.4 GB). Releases 1.0 and 1.1 came out byte-identical to runs spares-clean and eco1-clean,
+and `make eco-signoff` in the same folder gave SIGNOFF PASS (29 passed) with every figure of release 1.1 above repeated. The
+sign-off of release 1.2 gave SIGNOFF PASS with 28 checks passed (lock, antenna, rebuilt, levels, faults and record not applicable). The spares route reads the clock trunk with RECTs at its rule's width
+(doc/backend.rst, Spare cells on the routed block): without them the router took 0.064 um beside the 0.096 um
+trunk for enough, and run spares-clean failed on that one M6 spacing marker.
 
-| Target | Limit | Release 1.2 (spares-clean) | Release 1.1 (spares-clean, eco-signoff) |
+| Target | Limit | Release 1.2 (spares-trunk) | Release 1.1 (spares-trunk, eco-signoff) |
 |---|---|---|---|
-| Setup WNS at SS | ≥ 0 | +2.2 ps, func (shift +1,251.4 ps) | +4.0 ps |
-| Hold, every corner and mode | ≥ 0 | +6.0 ps at FF, +29.0 ps at SS | +6.3 ps, +30.9 ps |
-| Routing and DRC | clean | 1 M6 spacing marker (routing check); no deck marker outside the stock classes on the sample of windows; LVS clean | clean |
+| Setup WNS at SS | ≥ 0 | +2.5 ps, func (shift +1,211.3 ps) | +4.0 ps |
+| Hold, every corner and mode | ≥ 0 | +5.9 ps at FF, +29.0 ps at SS | +6.3 ps, +30.9 ps |
+| Routing and DRC | clean | 0 markers (routing check), 0 router violations; no deck marker outside the stock classes on the sample of windows; LVS clean | clean |
 | Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 308.2 ps, 27.4 ps over 12,089 registers | 308.1 ps, 27.4 ps |
-| Clock-pin slew | ≤ 60 ps | 55.7 ps at SS, 53.0 at TT, 54.3 at FF, both modes | 55.7, 53.0, 54.3 ps |
+| Clock-pin slew | ≤ 60 ps | 55.7, 53.0 and 54.3 ps at SS, TT, FF, both modes | 55.7, 53.0, 54.3 ps |
 | Port registers from the mean arrival | ≤ 47 ps | −11.2 ps at most at SS | −11.1 ps |
 | Static IR drop | ≤ 3% per rail | 1.39% worst rail | 1.39% |
 | Power at TT | | 79.26 mW, of which the spares 0.12 mW | 79.14 mW |
@@ -149,12 +151,12 @@ between `_087317_`, a net of release 1.1 that the router laid again beside the c
 |---|---|
 | Cells added | 1,688 (1,120 gates, 120 registers, 328 ties, 120 scan input buffers) |
 | Cells removed, resized, moved | 0, 0, 0 |
-| Nets rerouted | 1,693 (872 with changed pins, 137 scan enable nets within 10 um of a change, 1 that stopped the router, 683 laid again by the router beside its markers) |
+| Nets rerouted | 1,692 (872 with changed pins, 137 scan enable nets within 10 um of a change, 1 that stopped the router, 682 laid again by the router beside its markers) |
 
 Every own check passed on release 1.2 in that run: FOURSTATE, the clock report above, SLVT 25.1% of 114,132
 cells, slices 0.000 um, and SCAN PASS on all 8 chains at their new lengths (1,500 to 1,519 registers, 12,089
-in all). Open: the routing marker above; `make spares-handoff` has not been run; the deck runs on the
-sign-off's sample of windows.
+in all). `make spares-handoff` wrote release 1.2's views from the final database of the last trunk build, which is byte-identical to this run's, and loaded each back: HANDOFF PASS, 24 of 24. Open: the deck runs on the sign-off's sample of windows, and the memory views are
+typical-only.
 
 ## RTL freeze
 
@@ -174,7 +176,7 @@ The test command is `make ci`, which CI calls through `.ci/run`. It runs the mod
 command on the design description, the bench and its mutants for release 1.0 and again for the changed RTL of
 release 1.1 (`make eco-function`), the wrap test of the detection number (`make eco-unit`), the flow through
 global placement with its failure checks, the early sign-off on the placed database, and the floorplan and scan
-check, and the spare map check on its failing case (`make spare-map-case`). `make signoff`
+check, the spare map check on its failing case (`make spare-map-case`), and the spares route's compare of the clock trunk on a moved trunk wire (`make trunk-def-case`). `make signoff`
 rebuilds every stage and runs the whole sign-off with the project's own scripts. Synthesis and every stage up to
 the second detailed route run on 14 threads and every later stage on 8 (`THREADS`), the counts of the recorded
 runs. A `THREADS=` on the make command line overrides them all, so it must be left out to repeat a recorded
