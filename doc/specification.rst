@@ -1315,7 +1315,7 @@ Releases
      - ECO 1 on the routed block of release 1.0, the seven-bit detection number, signed off at run eco1-clean
        (setup +4.0 ps at SS, hold +6.3 ps at FF, 79.14 mW at TT)
    * - 1.2
-     - 05c79ef
+     - c7594fb
      - Spare cells on the routed block of release 1.1, without a change of function, so that the next change can
        be made in the metal layers alone (Spare cells), signed off at run spares-trunk (setup +2.5 ps at SS,
        hold +5.9 ps at FF, 79.26 mW at TT)

@@ -119,9 +119,9 @@ lives in project models of two kit cells under the sign-off's `[sim]` entry, whi
 
 Release 1.2 adds spare cells to the routed block of release 1.1 and changes no function, so that the next
 change can be made in the metal layers alone (doc/specification.rst, Spare cells; doc/backend.rst, Metal-only
-changes on release 1.2). It is signed off at run spares-trunk, commit 05c79ef, whose clone was fast-forwarded
-during the run to c7594fb, which only empties `signoff/pending` (runs/spares-trunk.rst); later commits change
-documents and tests only. The spares are 1,120 LVT gates (224 INVx2, 184 BUFx2, 224 NAND2x1, 112 NOR2x1, 112
+changes on release 1.2). It is commit c7594fb (tag v1.2), signed off at run spares-trunk: the run's clone of
+05c79ef was fast-forwarded to c7594fb, which only empties `signoff/pending`, while ECO 1 was routed and before
+the sign-off read that file (runs/spares-trunk.rst); later commits change documents and records only. The spares are 1,120 LVT gates (224 INVx2, 184 BUFx2, 224 NAND2x1, 112 NOR2x1, 112
 AOI21x1, 40 AOI22x1, 112 OAI21x1, 72 XOR2x1, 40 XNOR2x1) and 120 SDFHx1 scan registers, 1.0% of the cells and
 of the registers, in 72 clusters over the standard-cell area, with 328 tie cells and 120 scan input buffers:
 1,688 cells and 174.3 um², 1.2% of the cell area. Every cell of the block has a spare of each kind within
