@@ -119,7 +119,7 @@ lives in project models of two kit cells under the sign-off's `[sim]` entry, whi
 
 Release 1.2 adds spare cells to the routed block of release 1.1 and changes no function, so that the next
 change can be made in the metal layers alone (doc/specification.rst, Spare cells; doc/backend.rst, Metal-only
-changes on release 1.2). It is commit c7594fb (tag v1.2), signed off at run spares-trunk: the run's clone of
+changes on release 1.2). It is commit c7594fb, signed off at run spares-trunk: the run's clone of
 05c79ef was fast-forwarded to c7594fb, which only empties `signoff/pending`, while ECO 1 was routed and before
 the sign-off read that file (runs/spares-trunk.rst); later commits change documents and records only. The spares are 1,120 LVT gates (224 INVx2, 184 BUFx2, 224 NAND2x1, 112 NOR2x1, 112
 AOI21x1, 40 AOI22x1, 112 OAI21x1, 72 XOR2x1, 40 XNOR2x1) and 120 SDFHx1 scan registers, 1.0% of the cells and
