@@ -7,6 +7,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include eco/eco.mk
 include spares/spares.mk
+include eco2/eco2.mk
 
 .PHONY: ci vectors model-check unit function bench early signoff
 
