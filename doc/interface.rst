@@ -123,7 +123,8 @@ A configuration packet has one or more beats, and ``s_axis_tlast`` ends it. Each
    * - 255 to 76
      - Ignored
 
-For the lag map table, address bits 7:0 give the word and data bits 31:0 are written. For the steering table,
+For the lag map table, address bits 7:0 give the word, address bits 9:8 are ignored and data bits 31:0 are
+written. For the steering table,
 address bits 9:8 give the bank (0 to 2, and a beat with bank 3 is ignored), address bits 7:0 give the word and
 data bits 63:0 are written. For the threshold register, the address is ignored and data bits 21:0 are written.
 
@@ -149,7 +150,7 @@ The table has 256 words of 32 bits. Array configuration *k* uses words 64 *k* to
    * - others
      - Unused
 
-Entry *i* (0 to 2) of a map word sits in bits 10 *i* + 9 to 10 *i*.
+Entry *i* (0 to 2) of a map word sits in bits 10 *i* + 9 to 10 *i*. Bits 31:30 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ Result beats
 ------------
 
 Every accepted detection gives at least one result beat, and the beats of one detection leave in order, the last
-with ``m_axis_tlast`` high. A detection with *K* sources (0 to 4) and *N* local minima gives max(1, min(*K*, *N*))
+with ``m_axis_tlast`` high. Detections leave in the order in which they were accepted. A detection with *K* sources (0 to 4) and *N* local minima gives max(1, min(*K*, *N*))
 beats. Beat *r* reports the *r*-th deepest minimum and the *r*-th largest selected eigenvalue. With no source, the
 one beat has the valid bit low and zero in its bin, depth and eigenvalue fields.
 
@@ -242,7 +243,9 @@ The eigenvalue field *L* stands for *L* · 2\ :sup:`e − 50` of full-scale powe
 spectrum value in units of 2\ :sup:`−15` of the steering table's squared norm. The specification defines both.
 
 Back-pressure on the result stream holds the result unit. While it holds beats that have not left, the next
-detection waits at the end of its scan, and the input fills behind it. No beat is lost or repeated.
+detection waits at the end of its scan, and the input fills behind it. No beat is lost or repeated. With the
+result stream held, the block accepts four detections, or five when the first of them gives a single beat, and
+the next packet then waits at its first beat.
 
 Reset
 -----
@@ -255,7 +258,12 @@ SRAM keep their contents.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second edge at which ``rst_n`` is sampled low. They stay
 low while ``rst_n`` is low, and ``s_axis_tready`` stays low for at least the first four edges at which ``rst_n`` is
 sampled high again. No transfer takes place in that time on either stream, so no beat is taken into logic that
-is in reset. A beat offered during or after reset is the first beat of a new packet.
+is in reset. A beat offered during or after reset is the first beat of a new packet. A beat transferred at the
+first edge that samples ``rst_n`` low still belongs to the traffic before the reset: a configuration write
+completes, and a snapshot beat is lost with its packet.
+
+From power-up to the third edge of the first reset, both streams are undefined: the source must not offer a
+beat, and the sink must ignore ``m_axis_tvalid``.
 
 Conflicts
 ---------

@@ -886,8 +886,10 @@ With ``rst_n`` sampled low at edges 1 to *L* and high from edge *L* + 1,
    * - 4 to *L* + 3
      - Control state of every unit reset through its open gate
    * - *L* + 4
-     - First edge of normal operation in the units, and earliest edge that sets ``s_axis_tready``
+     - First edge of normal operation in the units and the handshake flops, which see a beat on offer
    * - *L* + 5
+     - Earliest edge that sets ``s_axis_tready``
+   * - *L* + 6
      - Earliest transfer on the input stream
 
 The gate of a unit opens for reset in the low phase ahead of edge 4, because its latch samples the enable while
@@ -958,53 +960,56 @@ needs about 50 ps of hold at each corner, that is about five buffers, and the ch
    * - ``snap0``
      - fakeram7_256x32
      - R0
-     - 5.00 to 13.36
+     - 5.05 to 13.41
      - 86.79 to 128.79
    * - ``snap1``
      - fakeram7_256x32
      - MY
-     - 13.36 to 21.72
+     - 13.41 to 21.77
      - 86.79 to 128.79
    * - ``lagmap``
      - fakeram7_256x32
      - R0
-     - 27.72 to 36.08
+     - 27.77 to 36.13
      - 86.79 to 128.79
    * - ``mat0``
      - fakeregfile_128x64
      - MY
-     - 36.08 to 44.44
+     - 36.13 to 44.49
      - 95.19 to 128.79
    * - ``mat1``
      - fakeregfile_128x64
      - R0
-     - 50.44 to 58.80
+     - 56.49 to 64.85
      - 95.19 to 128.79
    * - ``vec0``
      - fakeregfile_128x64
      - MY
-     - 58.80 to 67.16
+     - 64.85 to 73.21
      - 95.19 to 128.79
    * - ``vec1``
      - fakeregfile_128x64
      - R0
-     - 73.16 to 81.52
+     - 85.21 to 93.57
      - 95.19 to 128.79
    * - ``steer0``
      - fakeram_256x64
      - MY
-     - 81.52 to 98.24
+     - 93.57 to 110.29
      - 86.79 to 128.79
    * - ``steer1``
      - fakeram_256x64
      - R0
-     - 104.24 to 120.96
+     - 116.29 to 133.01
      - 86.79 to 128.79
    * - ``steer2``
      - fakeram_256x64
      - MY
-     - 120.96 to 137.68
+     - 133.01 to 149.73
      - 86.79 to 128.79
+
+The table gives each memory's place before its move toward the channel, as the floorplan's log reports it, so
+the row ends at x = 149.73 um.
 
 Unit regions
 ~~~~~~~~~~~~
