@@ -57,7 +57,8 @@
       "+test=lag31",
       "+test=reset_entry",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -234,7 +234,7 @@ def check_vectors():
                 mismatched.append(shown + " missing")
                 continue
             run = model.run_stream(model.read_input_hex(base + ".in.hex"),
-                                   tables if name == "after_reset" else None, release)
+                                   tables if name in vectors.AFTER_WORKLOAD else None, release)
             if name == "workload":
                 tables = run["tables"]
             if run["results"] != model.read_output_hex(base + ".out.hex"):

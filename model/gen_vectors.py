@@ -426,6 +426,17 @@ def after_reset():
     return stream, {}
 
 
+def reset_write():
+    rng = np.random.default_rng(808)
+    stream = Stream("reset_write")
+    word = 32 + 3
+    weight = 9461
+    stream.add("weight of lag 3 in configuration 0", config_packet([(model.TARGET_LAGMAP, word, weight)]))
+    x = scene(CONFIGS[0], list(zip(between_bins(rng, [27, 74]), (0.45, 0.3))), 0.03, rng)
+    add_detection(stream, quantize(x), 0, "threshold still at its reset value")
+    return stream, {"word": word, "weight": weight}
+
+
 # files
 
 def input_lines(stream):
@@ -460,7 +471,7 @@ def play(stream, tables, release):
     return run
 
 
-def verify(name, stream, expected, run, release):
+def verify(name, stream, expected, run, release, tables=None):
     detections = run["detections"]
     modulus = 1 << model.NUMBER_BITS[release]
     numbers = [{model.unpack_beat(word)["number"] for word in d["beats"]} for d in detections]
@@ -500,6 +511,12 @@ def verify(name, stream, expected, run, release):
         assert exact == 31 * 32 << 31 and exact >= 1 << 40
         assert detections[2]["S"][0][5] == -(1 << 41)
         assert detections[3]["S"][0][5] == (40 * 32 << 31) - (1 << 42)
+    if name == "reset_write":
+        # the weight write must change the result, so a testbench that loses it fails
+        assert tables.lagmap[expected["word"]] != expected["weight"], tables.lagmap[expected["word"]]
+        lost = Stream(name)
+        lost.items = stream.items[1:]
+        assert play(lost, tables, release)["results"] != run["results"]
 
 
 def summary(name, run):
@@ -512,7 +529,9 @@ def summary(name, run):
     return rows
 
 
-BUILDERS = [workload, config_hold, malformed, extremes, sources, lag31, after_reset]
+BUILDERS = [workload, config_hold, malformed, extremes, sources, lag31, after_reset, reset_write]
+# streams played after a reset, from the tables that workload left behind
+AFTER_WORKLOAD = ("after_reset", "reset_write")
 
 
 def main():
@@ -527,11 +546,11 @@ def main():
         name = builder.__name__
         stream, expected = build_case(builder)
         for release, folder in RELEASE_DIRS.items():
-            # after_reset starts from the tables that workload left behind
-            run = play(stream, tables[release] if name == "after_reset" else None, release)
+            previous = tables[release] if name in AFTER_WORKLOAD else None
+            run = play(stream, previous, release)
             if name == "workload":
                 tables[release] = run["tables"]
-            verify(name, stream, expected, run, release)
+            verify(name, stream, expected, run, release, previous)
             if arguments.verbose:
                 print("\n".join(summary(name, run)))
 
