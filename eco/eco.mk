@@ -119,15 +119,10 @@ $(ECO_STAGES)/6_final.def $(ECO_STAGES)/6_final.v: $(ECO_STAGES)/6_final.odb
 	@test -f $@
 
 $(ECO_STAGES)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(STREAM_LEFS) --reference-dir $(ECO_STAGES)
+	$(call klayout_tech,$(ECO_STAGES))
 
 $(ECO_STAGES)/6_final.gds: $(ECO_STAGES)/6_final.def $(ECO_STAGES)/klayout.lyt
-	cd $(ECO_STAGES) && env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=eufaula_doa \
-	  -rd in_def=$(ECO_STAGES)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(ECO_STAGES)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_STAGES)/logs/6_gds.log; \
-	test $${PIPESTATUS[0]} -eq 0
+	$(call stream_gds,$(ECO_STAGES),$(ECO_STAGES)/logs/6_gds.log)
 
 eco: $(ECO_STAGES)/6_final.gds
 

@@ -80,17 +80,27 @@ STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach memory,fakeram7_256x32 fakeregfile_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
 STREAM_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(call klayout_tech,folder): the layer map, with LEF paths from the folder
+define klayout_tech
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(1)
+endef
+
+# $(call stream_gds,folder,log): the folder's 6_final.def to 6_final.gds
+define stream_gds
+	cd $(1) && env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=eufaula_doa \
+	  -rd in_def=$(1)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2); \
+	test $${PIPESTATUS[0]} -eq 0
+endef
+
 $(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(STREAM_LEFS) --reference-dir $(STAGE_DIR)
+	$(call klayout_tech,$(STAGE_DIR))
 
 $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(STAGE_DIR)/klayout.lyt
 	@mkdir -p $(STAGE_LOG)
-	cd $(STAGE_DIR) && env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=eufaula_doa \
-	  -rd in_def=$(STAGE_DIR)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_LOG)/6_gds.log; \
-	test $${PIPESTATUS[0]} -eq 0
+	$(call stream_gds,$(STAGE_DIR),$(STAGE_LOG)/6_gds.log)
 
 gds: $(STAGE_DIR)/6_final.gds
 

@@ -51,15 +51,10 @@ $(SPARES_STAGES)/6_final.def $(SPARES_STAGES)/6_final.v: $(SPARES_STAGES)/6_fina
 	@test -f $@
 
 $(SPARES_STAGES)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(STREAM_LEFS) --reference-dir $(SPARES_STAGES)
+	$(call klayout_tech,$(SPARES_STAGES))
 
 $(SPARES_STAGES)/6_final.gds: $(SPARES_STAGES)/6_final.def $(SPARES_STAGES)/klayout.lyt
-	cd $(SPARES_STAGES) && env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=eufaula_doa \
-	  -rd in_def=$(SPARES_STAGES)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(SPARES_STAGES)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SPARES_STAGES)/logs/6_gds.log; \
-	test $${PIPESTATUS[0]} -eq 0
+	$(call stream_gds,$(SPARES_STAGES),$(SPARES_STAGES)/logs/6_gds.log)
 
 spares: $(SPARES_STAGES)/6_final.gds
 
