@@ -30,7 +30,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(EARLY_DB) --out build/signoff-early
 
 # the landing test
-ci: model-check function eco-function eco-unit spare-map-case trunk-def-case ci-flow early check-floorplan
+ci: model-check function eco2-function eco-unit spare-map-case trunk-def-case ci-flow early check-floorplan
 
 # hand-off views from the routed database
 # FINAL_DB comes from scripts/checks.mk. The GDS is taken from beside it.

@@ -66,7 +66,9 @@ bench runs are those of the verification document, and the flow runs are recorde
        before reset reached it.
      - moderate
      - The handshake flops are cleared from the first reset stage and released at least a cycle after the units.
-     - Bench run ``+test=reset_entry`` (``s_axis_tvalid`` high through reset, a transfer in the first cycle after it)
+       ``s_axis_tready`` is also cleared from the ``rst_n`` pin, so it is low from the second low edge.
+     - Bench runs ``+test=reset_entry`` (``s_axis_tvalid`` high through reset, a transfer in the first cycle after
+       it) and ``+test=reset_write``
    * - R9
      - A lag map rewrite can land while the detection ahead is in the matrix build, which reads the weights, and
        the single port sees a read and a write in one cycle.
@@ -133,8 +135,11 @@ bench runs are those of the verification document, and the flow runs are recorde
      - A closed clock gate delays the early clear of ``s_axis_tready``, so a beat offered in the cycle that the
        internal reset starts is taken into an ingest in reset.
      - serious
-     - The ``s_axis_tready`` and ``m_axis_tvalid`` flops are on the free clock.
-     - Bench run ``+test=reset_entry`` (``s_axis_tvalid`` and ``m_axis_tready`` rising in each cycle around reset entry)
+     - The ``s_axis_tready`` and ``m_axis_tvalid`` flops are on the free clock, and ``s_axis_tready`` falls at the
+       first edge that samples ``rst_n`` low.
+     - Bench runs ``+test=reset_entry`` (``s_axis_tvalid`` and ``m_axis_tready`` rising in each cycle around reset
+       entry) and ``+test=reset_write`` (a table write offered in each cycle around reset entry, then a detection
+       that reads it)
 
 Closure of the routed block found the following, each of which changed the implementation. The RTL did not
 change. The runs are recorded in runs/.

@@ -266,8 +266,10 @@ Clock and reset
 
 The block has one clock, ``clk``, at 938 ps in functional mode and 10 ns (100 MHz) in scan shift. No input is
 asynchronous, and no synchronizer is needed at the boundary. ``rst_n`` is synchronous and active low. It must
-stay low for at least eight rising edges of ``clk``, and the block keeps ``s_axis_tready`` and ``m_axis_tvalid``
-low from the second edge of reset until at least the fourth edge after it ends.
+stay low for at least eight rising edges of ``clk``. The block keeps ``s_axis_tready`` low from the second edge
+of reset until at least the fourth edge after it ends, and ``m_axis_tvalid`` low from the third edge of reset.
+``rst_n`` drives the ``s_axis_tready`` register beside the west pins as well as the reset pipeline at the east
+pins, and both paths are timed against its 470 ps input budget.
 
 The figures below are those of the project's clock report, with the extracted parasitics of the final database.
 Insertion is the latest arrival at a register or memory clock pin after the edge at ``clk``. The mean arrival is

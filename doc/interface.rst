@@ -255,12 +255,15 @@ reset clears the whole block at once: every detection in flight, every partly re
 for the result stream, the dropped-packet count, the detection number and the threshold register. The tables in
 SRAM keep their contents.
 
-``s_axis_tready`` and ``m_axis_tvalid`` are low from the second edge at which ``rst_n`` is sampled low. They stay
-low while ``rst_n`` is low, and ``s_axis_tready`` stays low for at least the first four edges at which ``rst_n`` is
-sampled high again. No transfer takes place in that time on either stream, so no beat is taken into logic that
-is in reset. A beat offered during or after reset is the first beat of a new packet. A beat transferred at the
+``s_axis_tready`` is low at the second edge at which ``rst_n`` is sampled low and at every later edge while
+``rst_n`` is low, and for at least the first four edges at which ``rst_n`` is sampled high again. No input
+transfer takes place in that time, so no beat is taken into logic that is in reset. A beat transferred at the
 first edge that samples ``rst_n`` low still belongs to the traffic before the reset: a configuration write
-completes, and a snapshot beat is lost with its packet.
+completes, and a snapshot beat is lost with its packet. A beat offered during or after reset waits, and is taken
+as the first beat of a new packet.
+
+``m_axis_tvalid`` is low from the third edge at which ``rst_n`` is sampled low, and stays low while ``rst_n`` is
+low. A result beat taken at the first or second low edge is a beat of the stream before the reset.
 
 From power-up to the third edge of the first reset, both streams are undefined: the source must not offer a
 beat, and the sink must ignore ``m_axis_tvalid``.

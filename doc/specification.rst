@@ -872,7 +872,10 @@ Reset
 ``rst_n`` is registered at the east pins and passes through two more stages on the free clock. The third stage
 is ``reset``, which every unit takes. The flops of ``s_axis_tready`` and ``m_axis_tvalid`` are cleared while any
 of the three stages is set, which starts one edge after the pin is sampled low and ends one edge after the
-units leave reset.
+units leave reset. The ``s_axis_tready`` flop is also cleared straight from the pin at every edge that samples
+it low, so that no beat is transferred at edge 2 into an input register that the first stage clears at that
+edge. The path from the ``rst_n`` pin on the east edge to this flop beside the west pins is timed against the
+pin's 470 ps input budget.
 
 With ``rst_n`` sampled low at edges 1 to *L* and high from edge *L* + 1,
 
@@ -881,8 +884,10 @@ With ``rst_n`` sampled low at edges 1 to *L* and high from edge *L* + 1,
 
    * - Edges
      - Effect
+   * - 1 to *L* + 3
+     - ``s_axis_tready`` cleared, from the pin at edges 1 to *L* and from the stages at edges 2 to *L* + 3
    * - 2 to *L* + 3
-     - ``s_axis_tready`` and ``m_axis_tvalid`` cleared
+     - ``m_axis_tvalid`` cleared
    * - 4 to *L* + 3
      - Control state of every unit reset through its open gate
    * - *L* + 4
@@ -894,8 +899,8 @@ With ``rst_n`` sampled low at edges 1 to *L* and high from edge *L* + 1,
 
 The gate of a unit opens for reset in the low phase ahead of edge 4, because its latch samples the enable while
 the clock is low. A beat transferred at edge 1 is processed before reset reaches ingest and is then discarded
-with its packet, except a configuration beat, whose write completes at edge 3. A transfer at edge 2 is dropped
-at the input register. The bank state in ingest is reset with the units and not with the handshake flops,
+with its packet, except a configuration beat, whose write completes at edge 3. No beat is transferred at edge 2
+or later, because ``s_axis_tready`` is low from edge 2. The bank state in ingest is reset with the units and not with the handshake flops,
 because writes already under way continue until edge 4 and must keep their bank.
 
 The minimum reset length follows from the lanes, whose pipeline has no reset. Every client drives zeros on its

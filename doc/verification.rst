@@ -48,8 +48,9 @@ Checks
      - After the first reset, ``s_axis_tready`` and ``m_axis_tvalid`` are never unknown, nor ``m_axis_tlast``
        while ``m_axis_tvalid`` is high.
    * - Quiet reset
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low as sampled from the third edge that samples ``rst_n`` low
-       up to the fourth edge that samples it high again, so no transfer takes place on either stream.
+     - ``s_axis_tready`` is low as sampled from the second edge that samples ``rst_n`` low, and ``m_axis_tvalid``
+       from the third, up to the fourth edge that samples it high again, so no transfer takes place in that time.
+       The benches of releases 1.0 and 1.1 check ``s_axis_tready`` from the third low edge too.
    * - First beat after reset
      - A beat is offered in the first cycle after every reset. It must wait out the quiet window and be taken
        within 1,000 cycles.
@@ -58,10 +59,10 @@ Checks
        (a beat on offer or a result still expected, and the bench holding neither stream), and when it exceeds
        its cycle limit, which grows with the detections and beats that the run offers.
 
-A reset restarts the case from its first input beat. Beats taken at the first and second edges that sample
-``rst_n`` low go into a block that is about to be cleared, so they are counted as lost and offered again after
-the reset. Result beats taken at those two edges still belong to the stream before the reset and are checked
-against it. From the third low edge the expected results start again from the first line of the file, so a
+A reset restarts the case from its first input beat. A beat taken at the first edge that samples ``rst_n`` low
+goes into a block that is about to be cleared, so it is counted as lost and offered again after the reset
+(``+test=reset_write`` keeps it instead, below). Result beats taken at the first two low edges still belong to
+the stream before the reset and are checked against it. From the third low edge the expected results start again from the first line of the file, so a
 result from before the reset that appears afterwards fails the comparison.
 
 Runs
