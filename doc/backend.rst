@@ -356,3 +356,17 @@ removed, and the nets are routed as in release 1.2: ``global_route -start_increm
 wire, with the trunk's wires read as RECTs at the rule's width during the route and read back after it, as in
 ``spares/route.tcl``. Hold buffers can come only from the spare buffers, so a hold miss on a changed path is mended with the
 BUFx2 or inverter pairs of the nearest cluster.
+
+ECO 2 on release 1.2
+--------------------
+
+ECO 2 is the first change made as above. ``eco2/edit.tcl`` finds the ``s_axis_tready`` register and the
+``rst_n`` port on the final database of release 1.2 and takes a NAND2 and an inverter from the cluster nearest
+the register (cluster 9). The pin is about 280 um of wire from them, so the script places a stage every 90 um
+or so: it takes the BUFx2 nearest the pin and those nearest the points a third and two thirds of the way to the
+gate pair (clusters 71, 53 and 34). The chosen spares lose their dont_touch, their inputs leave their tie nets,
+``rst_n`` passes through the three buffers to the NAND2, whose other input is the register's old next state,
+and the inverter drives the register's D. The tie nets keep their dont_touch. The route, extraction and final
+stages are those of release 1.2 (``spares/route.tcl``, ``eco/extract.tcl``, ``eco/finish.tcl``), and no flavour
+swap follows, since a swap changes the implant layers. ``make eco2-timing`` reports the paths from ``rst_n``
+and into the register at both corners in both modes.

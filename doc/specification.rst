@@ -1329,6 +1329,11 @@ Releases
      - Spare cells on the routed block of release 1.1, without a change of function, so that the next change can
        be made in the metal layers alone (Spare cells), signed off at run spares-trunk (setup +2.5 ps at SS,
        hold +5.9 ps at FF, 79.26 mW at TT)
+   * - 1.3
+     - ad9d76a
+     - ECO 2 in the metal layers of release 1.2, which clears ``s_axis_tready`` from the ``rst_n`` pin at the
+       first low edge (Reset), signed off at run eco2-clean (setup +2.5 ps at SS, hold +6.0 ps at FF, 79.26 mW
+       at TT)
 
 Release 1.1 widens the detection number of the result beat from 4 to 7 bits. A 4-bit number wraps after 16
 detections, which is too soon for a tracker to pair result beats with the detections of one frame. Bits 63 to
@@ -1337,6 +1342,13 @@ the fields of release 1.0 sees the same values. No other field, port, cycle coun
 The change is the one exception to the RTL freeze. It is made as ECO 1 on the routed block of release 1.0,
 with its RTL and bench changes as patches in ``eco/`` that the build applies to a copy, and the frozen RTL of
 release 1.0 still builds and signs off from the same checkout.
+
+Release 1.3 clears ``s_axis_tready`` at the first edge that samples ``rst_n`` low. Up to release 1.2 the flop
+fell one edge later, so a beat on offer when it rose at the first low edge was transferred at the second and
+then dropped at the input register, a table write included. The change is ECO 2, made in the metal layers of
+release 1.2 from five of its spares, with its RTL and bench changes as patches in ``eco2/`` on top of ECO 1's.
+A NAND2 and an inverter beside the register gate its next state with ``rst_n``, and three buffers carry
+``rst_n`` about 280 um from the pin at the north-east corner.
 
 Spare cells
 -----------

@@ -529,3 +529,50 @@ Not checked in release 1.1
 - Bits 14 and 15 of a result beat rise only in the wrap harness, because no testbench case passes detection 31.
 - The gates of the final netlist are not checked for idle, as said above.
 - The gate-level runs were not made on a final netlist of release 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 is ECO 2, which clears ``s_axis_tready`` from the ``rst_n`` pin at the first edge that samples it
+low (Eufaula-DOA interface, Reset). Its testbench is release 1.1's with the ECO's patch applied, in the copy that
+``make eco2-source`` writes into ``build/eco2/source``, and it reads the same vectors as release 1.1. The patch
+checks ``s_axis_tready`` low from the second low edge, as the Quiet reset row above gives it, and adds the run
+``+test=reset_write``. ``make eco2-function`` runs the lock, design, bench, coverage and mutants checks of
+sign-off on the copy with ``signoff/eufaula_doa-eco2.toml``, and CI runs it. Run eco2-function is one
+``make eco2-function JOBS=3`` with sign-off 1.6d, and the figures of this section come from it.
+
+Table write across reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=reset_write`` plays the case ``reset_write``: a one-beat packet that writes 9461 to lag map word 35, the
+weight of lag 3 in configuration 0, then a detection on configuration 0. Seven times over, the run loads the
+tables of ``workload``, which hold 8192 in that word, offers the write from one of the edges −3 to 3 counted
+from the first edge that samples ``rst_n`` low (edge 0), holds it on offer through a reset of eight edges, and
+then sends the detection and compares its four result beats. In this run the source behaves as an AXI4-Stream
+source: a beat taken at any edge, in reset too, counts as delivered and is not offered again, and the reset does
+not restart the stream. The write must therefore land in every step, either before the reset or as the first
+beat after it. The log gives the edge at which it was taken: −1 and 0 for the first two offers, and 13, that is
+*L* + 6 counted from 1, for the others. With the RTL of release 1.1 the run fails twice over, on the quiet check
+(``s_axis_tready is high at the low edge 2 of reset``) and on all four result beats of the step that offers the
+write from edge −1, whose write is taken at edge 1 and lost. Three other runs of that RTL fail on the quiet
+check alone (``reset_entry``, ``resets +seed=2`` and the ``config`` run with ``+delays``). The sign-off of run
+eco2-clean ran all twelve runs on the synthesized netlist of the changed RTL and on the final netlist of release
+1.3, each from all ones and from three random starts (gatesim, 24 of 24 items). On the final netlist
+``+test=reset_write`` took the writes at the same edges, with 176 clock gates checked.
+
+Mutants of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The draw is that of release 1.1, and no mutant falls on the changed lines. The verdicts are those of release
+1.1: 28 of 30 caught in all modules (survivors 15 and 18, three proved equivalent) and 16 of 20 in control logic
+(survivors 92, 96, 98 and 107, one proved equivalent and mutant 103 set aside by sign-off's rule). Coverage is
+99.46% of the lines (1,483 of 1,491) and 99.09% of the branches (656 of 662), with the uncovered points of
+release 1.0.
+
+Not checked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- That the first transfer after reset comes at edge *L* + 6 is read from the log, not checked. The bench holds
+  only the interface's rule, no transfer up to the fourth edge that samples ``rst_n`` high.
+- A snapshot beat taken at the first low edge is not followed through reset with the source keeping it, so the
+  loss of its packet is not checked by a result.

@@ -342,3 +342,12 @@ um², macros and taps excluded. A dash means that the run did not reach the stag
      - 0
      - 14,956
      - spares-trunk
+   * - eco2-clean
+     - releases 1.0, 1.1 and 1.2 from a clean checkout, ECO 2 from five spares in the metal layers, whole sign-off of 1.3 (pass)
+     - +2
+     - 0
+     - +6
+     - 0
+     - 0
+     - 14,956
+     - eco2-clean

@@ -31,6 +31,22 @@ eufaula_doa-eco1,setup_slack_ns,0.004025
 eufaula_doa-eco1,synth_cells,105782
 eufaula_doa-eco1,timed_endpoints,61819
 eufaula_doa-eco1,wire_length_um,738419
+eufaula_doa-eco2,bench_detection_cycles,24566
+eufaula_doa-eco2,bench_lanes,2
+eufaula_doa-eco2,cell_area_um2,14956.4
+eufaula_doa-eco2,core_area_um2,33451.9
+eufaula_doa-eco2,cycles_per_detection_at_3_lanes,16377.3
+eufaula_doa-eco2,die_area_um2,34295.8
+eufaula_doa-eco2,die_aspect_ratio,2
+eufaula_doa-eco2,excepted_endpoints,0
+eufaula_doa-eco2,exceptions,1
+eufaula_doa-eco2,hold_slack_ns,0.005955
+eufaula_doa-eco2,period_ns,0.938
+eufaula_doa-eco2,power_mw,79.2594
+eufaula_doa-eco2,setup_slack_ns,0.002517
+eufaula_doa-eco2,synth_cells,105640
+eufaula_doa-eco2,timed_endpoints,62179
+eufaula_doa-eco2,wire_length_um,741200
 eufaula_doa-spares,bench_detection_cycles,24566
 eufaula_doa-spares,bench_lanes,2
 eufaula_doa-spares,cell_area_um2,14956.4
