@@ -1343,9 +1343,9 @@ The change is the one exception to the RTL freeze. It is made as ECO 1 on the ro
 with its RTL and bench changes as patches in ``eco/`` that the build applies to a copy, and the frozen RTL of
 release 1.0 still builds and signs off from the same checkout.
 
-Release 1.3 clears ``s_axis_tready`` at the first edge that samples ``rst_n`` low. Up to release 1.2 the flop
-fell one edge later, so a beat on offer when it rose at the first low edge was transferred at the second and
-then dropped at the input register, a table write included. The change is ECO 2, made in the metal layers of
+Release 1.3 clears ``s_axis_tready`` at the first edge that samples ``rst_n`` low, one edge earlier than
+releases 1.0 to 1.2, so that no beat is transferred at the second low edge into an input register that the
+reset pipeline clears at that edge. The change is ECO 2, made in the metal layers of
 release 1.2 from five of its spares, with its RTL and bench changes as patches in ``eco2/`` on top of ECO 1's.
 A NAND2 and an inverter beside the register gate its next state with ``rst_n``, and three buffers carry
 ``rst_n`` about 280 um from the pin at the north-east corner.

@@ -60,7 +60,9 @@ Sign-off
 
 The lock had nothing to compare, because the clone had no locked copy beside it; ``signoff lock`` in the
 project gave LOCK PASS. The frozen check kept ports, base layers, placement, clock tree, pins, pin order and
-outline with 0 changes each, and counted 0 cells added, removed, resized or moved and 75 nets rerouted. Equiv
+outline with 0 changes each, and counted 0 cells added, removed, resized or moved and 75 nets rerouted. A
+compare of the NETS sections of the two final DEFs as text finds 79 old nets with other lines: the 7 whose pins
+changed, 71 of the 75 that the route laid again, and ``net668``, which the router laid again of its own accord. Equiv
 proved 12,143 register next states and 67 outputs equal to the synthesized netlist of the changed RTL, and
 the gate-level runs passed all twelve bench runs on both netlists from four starts each.
 
@@ -78,7 +80,9 @@ Every own check then passed on the final database::
     SCAN PASS
 
 The clock report passed in both modes at SS, TT and FF (clock-pin slew 55.7, 53.0 and 54.3 ps). The chains hold
-1,500 to 1,519 registers, 12,089 in all, as in release 1.2. ``make eco2-signoff`` took 42 min 3 s.
+1,500 to 1,519 registers, 12,089 in all, as in release 1.2. ``make eco2-signoff`` took 42 min 3 s. ``make
+eco2-handoff`` then wrote the views of release 1.3 and loaded each back in 6 min 41 s: ``HANDOFF PASS: 24 of
+24 passed``.
 
 .. list-table:: Release 1.2 (run spares-trunk) against release 1.3 (this run)
    :header-rows: 1

@@ -16,7 +16,8 @@ clone had no locked copy beside it. `signoff run --release` on the same build, w
 then gave SIGNOFF PASS with 29 checks passed, the lock compared and every figure within the record of
 runs/signoff.csv. The run's final database, DEF and netlist are byte-identical to those of run route-trunk, and
 its GDS and SPEF differ from them only in their dates. signoff/pending is empty. runs/signoff-clean.rst is the
-record, and runs/index.rst has the table of runs. Release 1.1, ECO 1 on that block, is signed off at run eco1-clean (Release 1.1 below). Release 1.2 adds spare cells to it and is signed off at run spares-trunk (Release 1.2 below).
+record, and runs/index.rst has the table of runs. Release 1.1, ECO 1 on that block, is signed off at run eco1-clean (Release 1.1 below). Release 1.2 adds spare cells to it and is signed off at run spares-trunk (Release 1.2 below). Release 1.3, ECO 2 in
+the metal layers of release 1.2, is signed off at run eco2-clean (Release 1.3 below).
 
 The figures below are from run signoff-clean (commit 6ad3ddd) unless the Run column names another source.
 
@@ -158,12 +159,54 @@ cells, slices 0.000 um, and SCAN PASS on all 8 chains at their new lengths (1,50
 in all). `make spares-handoff` wrote release 1.2's views from the final database of the last trunk build, which is byte-identical to this run's, and loaded each back: HANDOFF PASS, 24 of 24. Open: the deck runs on the sign-off's sample of windows, and the memory views are
 typical-only.
 
+## Release 1.3
+
+Release 1.3 clears `s_axis_tready` from the `rst_n` pin at the first edge that samples it low, so no beat is
+transferred at the second low edge into an input register that the reset pipeline clears at that edge
+(doc/interface.rst, Reset). Releases 1.0 to 1.2 cleared it one edge later. The change is ECO 2, made in the metal layers of release 1.2: the RTL and bench changes are patches in eco2/ on top of
+ECO 1's, and the stages in eco2/ take five spares into use and route only the changed nets (doc/backend.rst). A
+NAND2 and an inverter of cluster 9, beside the register, gate its next state with `rst_n`, and three buffers of
+clusters 71, 53 and 34 carry `rst_n` about 280 um from the pin at the north-east corner. The bench checks
+`s_axis_tready` low from the second low edge and adds `+test=reset_write`, a table write offered around reset
+entry and read back by a detection, which fails on the RTL of release 1.1 and passes on release 1.3's
+(doc/verification.rst, Release 1.3). It is commit ad9d76a, signed off at run eco2-clean; later commits change
+documents, records and the picture script only.
+
+Run eco2-clean built releases 1.0, 1.1 and 1.2 with `make spares` from a clean checkout and an empty build folder,
+fast-forwarded to ad9d76a while release 1.0 was built (runs/eco2-clean.rst), in 2 h 39 min 38 s (peak 42.4 GB), then ECO 2 with `make eco2` in 24 min 44 s (19.0 GB) and its sign-off with
+`make eco2-signoff` (runs/eco2-clean.rst). The sign-off gave SIGNOFF PASS with 28 checks passed (lock, antenna,
+rebuilt, levels, faults and record not applicable), and every own check passed.
+
+| Target | Limit | Release 1.3 (eco2-clean) | Release 1.2 (spares-trunk) |
+|---|---|---|---|
+| Setup WNS at SS | ≥ 0 | +2.5 ps, func (shift +1,212.5 ps) | +2.5 ps (shift +1,211.3 ps) |
+| `rst_n` to `s_axis_tready` | ≥ 0 | +90.3 ps setup at SS, +88.3 ps hold at FF (`make eco2-timing`) | – |
+| Hold, every corner and mode | ≥ 0 | +6.0 ps at FF, +29.0 ps at SS | +5.9 ps, +29.0 ps |
+| Routing and DRC | clean | 0 markers (routing check), 0 router violations; no deck marker outside the stock classes on the sample of windows; LVS clean | clean |
+| Insertion delay, skew at SS | ≤ 350 ps, ≤ 80 ps | 308.3 ps, 27.5 ps over 12,089 registers | 308.2 ps, 27.4 ps |
+| Clock-pin slew | ≤ 60 ps | 55.7, 53.0 and 54.3 ps at SS, TT, FF, both modes | 55.7, 53.0, 54.3 ps |
+| Port registers from the mean arrival | ≤ 47 ps | −11.2 ps at most at SS | −11.2 ps |
+| Static IR drop | ≤ 3% per rail | 1.39% worst rail | 1.39% |
+| Power at TT | | 79.26 mW | 79.26 mW |
+| Utilization | 54% at the start | 53.9% (57.9% final) | 53.9% (57.9%) |
+
+| Frozen figure (start: release 1.2's final database) | Value |
+|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (goals of `signoff/eufaula_doa-eco2.toml`) |
+| Kept | ports, base layers (every cell of the same master in the same place, fill included), placement, clock tree, pins, pin order, outline |
+| Nets rerouted | 75 of release 1.2's nets, by the sign-off's count: the 7 with changed pins (`rst_n`, the register's old next-state net, 5 tie nets) and nets that the route laid again (74 scan enable nets within 10 um of a changed net's route, 1 at the pin that stopped the router's first attempt, 1 of the router's own choice); 5 nets are new |
+
+Every own check passed on release 1.3 in that run: FOURSTATE, the clock report above, SLVT 25.1% of 114,132
+cells, utilization 53.9% at the start and 57.9% final, slices 0.000 um, and SCAN PASS on all 8 chains (1,500 to
+1,519 registers, 12,089 in all). `make eco2-handoff` wrote release 1.3's views from the final database of that run and loaded each back: HANDOFF PASS, 24 of 24. Open: the deck runs on the sign-off's sample of windows, the
+memory views are typical-only, and the spare map was not made again for the five spares now in use.
+
 ## RTL freeze
 
 The RTL is frozen at the commit that cleared ``m_axis_tlast`` with ``m_axis_tvalid`` (0af251d). Coverage is part of
 the CI run from there on. A later functional change comes as an ECO: a patch in eco/ that make applies to a
 copy, with a script on the frozen design's database and a sign-off configuration of its own. ECO 1 (release 1.1)
-is the only such change.
+and ECO 2 (release 1.3) are the only such changes.
 
 ## Using it
 
@@ -174,7 +217,7 @@ the stages after placement and doc/integration.rst what chip integration needs.
 
 The test command is `make ci`, which CI calls through `.ci/run`. It runs the model's self-checks, the sign-off
 command on the design description, the bench and its mutants for release 1.0 and again for the changed RTL of
-release 1.1 (`make eco-function`), the wrap test of the detection number (`make eco-unit`), the flow through
+release 1.3 (`make eco2-function`, whose copy carries ECO 1's patch as well), the wrap test of the detection number (`make eco-unit`), the flow through
 global placement with its failure checks, the early sign-off on the placed database, and the floorplan and scan
 check, the spare map check on its failing case (`make spare-map-case`), and the spares route's compare of the clock trunk on a moved trunk wire (`make trunk-def-case`). `make signoff`
 rebuilds every stage and runs the whole sign-off with the project's own scripts. Synthesis and every stage up to
@@ -185,7 +228,9 @@ views and loads each back. `make eco-signoff` builds release 1.0's final databas
 on it and signs off the ECO block with the project's own scripts, and `make eco-handoff` writes and loads back
 the ECO block's views. `make spares-signoff` builds releases 1.0 and 1.1 where they are missing, adds the spare
 cells, checks the spare map and signs off release 1.2 with every own check, and `make spares-handoff` writes and
-loads back its views. Each stage depends on a stamp of its own inputs' checksums (doc/backend.rst), so a
+loads back its views. `make eco2` makes ECO 2 on release 1.2's final database, `make eco2-signoff` signs off
+release 1.3 with every own check, `make eco2-handoff` writes and loads back its views, and `make eco-function`
+checks the bench and mutants of release 1.1 outside CI. Each stage depends on a stamp of its own inputs' checksums (doc/backend.rst), so a
 checkout laid anew over a finished build rebuilds nothing, and a changed script rebuilds its stage and the
 stages after it.
 
@@ -209,6 +254,7 @@ Debian packages of the last three where they are missing.
 | scripts/ | the project's own checks of the targets that the sign-off command does not measure |
 | eco/ | ECO 1 (release 1.1): the RTL and bench patches and the stages on release 1.0's routed database |
 | spares/ | release 1.2: the spare cell stages on release 1.1's routed database, the spare map and its check |
+| eco2/ | ECO 2 (release 1.3): the RTL and bench patches and the metal-only stages on release 1.2's routed database |
 | signoff/ | the sign-off configuration, the locked limits and the list of open items |
 | runs/ | the table of runs and their records |
 | doc/ | specification, interface, design review, verification and checks |
