@@ -899,9 +899,9 @@ With ``rst_n`` sampled low at edges 1 to *L* and high from edge *L* + 1,
 
 The gate of a unit opens for reset in the low phase ahead of edge 4, because its latch samples the enable while
 the clock is low. A beat transferred at edge 1 is processed before reset reaches ingest and is then discarded
-with its packet, except a configuration beat, whose write completes at edge 3. No beat is transferred at edge 2
-or later, because ``s_axis_tready`` is low from edge 2. The bank state in ingest is reset with the units and not with the handshake flops,
-because writes already under way continue until edge 4 and must keep their bank.
+with its packet, except a configuration beat, whose write completes at edge 3. No beat is transferred at edges 2
+to *L* + 5, because ``s_axis_tready`` is low there. The bank state in ingest is reset with the units and not with
+the handshake flops, because writes already under way continue until edge 4 and must keep their bank.
 
 The minimum reset length follows from the lanes, whose pipeline has no reset. Every client drives zeros on its
 lane outputs from edge 4, and these zeros reach the result registers at edge 8, which the lane gate passes only
